@@ -100,7 +100,6 @@ ROUTE_CORNERS ?= SS FF
 GDS_SCRIPT := $(LAYOUT_DIR)/gds.py
 GDS_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS ?= $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
-LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # $(call routing_stage,DIR,SCRIPT,FROM,TO,ENV,SETTINGS,SDC)
 define routing_stage
@@ -140,15 +139,15 @@ eco-top: $(TOP_DIR)/eco.odb
 # GDS
 # Cells stay instances of the kit's layouts. The memories have no layout in the kit and stay empty.
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(GDS_SCRIPT)
-	$(LAYOUT_PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $< --out $@ \
+	$(PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $< --out $@ \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(foreach master,$(xeng_slice_MEMORIES),$(PLATFORM_DIR)/lef/$(master).lef) \
 	  --gds $(CELL_GDS) > $(SLICE_DIR)/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/gds.log; exit 1; }
 	@tail -3 $(SLICE_DIR)/gds.log
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_VIEWS)/xeng_slice.lef $(GDS_SCRIPT)
-	$(LAYOUT_PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $< --out $@ \
+	$(PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $< --out $@ \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(foreach master,$(xeng_top_MEMORIES) $(xeng_slice_MEMORIES),$(PLATFORM_DIR)/lef/$(master).lef) $(SLICE_VIEWS)/xeng_slice.lef \
-	  --gds $(CELL_GDS) $(SLICE_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	  --gds $(CELL_GDS) $(SLICE_DIR)/final.gds --blocks xeng_slice > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	@tail -3 $(TOP_DIR)/gds.log

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -11,7 +12,8 @@ def read_def(tech_file, def_file, lef_files):
     tech.load(tech_file)
     options = tech.load_layout_options
     config = options.lefdef_config
-    config.lef_files = lef_files
+    # The reader takes relative LEF paths from the DEF's folder, so every path is made absolute.
+    config.lef_files = [os.path.abspath(path) for path in lef_files]
     config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(def_file, options)
@@ -31,6 +33,26 @@ def merge_cells(layout, gds_files):
     return drawn
 
 
+def place_blocks(top, def_file, blocks):
+    """Moves each block whose outline does not start at its DEF location there, and returns how many moved."""
+    with open(def_file) as text:
+        content = text.read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", content).group(1))
+    found = re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                       content, re.MULTILINE)
+    places = {name.replace("\\", ""): db.DPoint(int(x) / units, int(y) / units) for name, master, x, y in found if master in blocks}
+    moved = 0
+    for inst in list(top.each_inst()):
+        name = str(inst.property(1) or "").replace("\\", "")
+        if inst.cell.name not in blocks or name not in places:
+            continue
+        shift = places[name] - inst.dbbox().p1
+        if shift.length() > 1e-6:
+            inst.dcplx_trans = db.DCplxTrans(shift) * inst.dcplx_trans
+            moved += 1
+    return moved
+
+
 def main():
     parser = argparse.ArgumentParser(description="Streams a routed DEF to GDS, with the cells' layouts as instances.")
     parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
@@ -38,6 +60,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells'")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and hardened blocks")
     parser.add_argument("--allow-empty", default="fakeram.*", help="cells that may keep only their LEF pins")
+    parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks placed at this level")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -46,6 +69,12 @@ def main():
     drawn = merge_cells(layout, args.gds)
     for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
         cell.prune_cell()
+
+    # A block whose LEF the reader misses is placed by its origin, not its outline. Each block's outline
+    # is held to its DEF location.
+    moved = place_blocks(top, args.def_file, set(args.blocks))
+    if args.blocks:
+        print(f"gds: {moved} blocks moved onto their DEF outlines")
 
     # CHECKS
     # Every placed macro of the LEF files needs a layout. The reader makes the via cells itself.

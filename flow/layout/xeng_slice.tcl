@@ -80,6 +80,8 @@ set test_ports {scan_en test_mode}
 set slew_margin 10                      ;# percent of the slew and load limits
 set setup_margin 15                     ;# kept for detailed routing and the ECO clock
 set hold_margin 10                      ;# flat timing reads hold inside a block up to 6 ps worse
+set routed_setup_margin 20
+set routed_hold_margin 5
 
 # FILL
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}  ;# each implant takes its own
