@@ -3,21 +3,13 @@ import argparse
 import re
 import sys
 
+from pending import pending_keys
+
 COUNTS = {
     "drc": re.compile(r"^routing: (\d+) violations after detailed routing"),
     "open": re.compile(r"^routing: (\d+) nets without wires"),
     "antenna": re.compile(r"^routing: (\d+) antenna violations"),
 }
-
-
-def pending_keys(path):
-    keys = set()
-    with open(path) as pending:
-        for line in pending:
-            line = line.strip()
-            if line and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
 
 
 def main():

@@ -3,17 +3,9 @@ import argparse
 import re
 import sys
 
+from pending import pending_keys
+
 TIMING = re.compile(r"^timing (\w+) (\d+) ps: WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps")
-
-
-def pending_keys(path):
-    keys = set()
-    with open(path) as pending:
-        for line in pending:
-            line = line.strip()
-            if line and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
 
 
 def main():
