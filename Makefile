@@ -72,8 +72,8 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 synth: synth-slice synth-top
 
 # EQUIVALENCE
-# EQUIV_NETLIST_<level> may name a placed or routed netlist (build/<level>/place.v, written from its
-# database), whose chains must be stitched.
+# EQUIV_NETLIST_<level> may name a placed netlist (build/<level>/place.v, written from its database) or a
+# routed one (build/<level>/final_proof.v), whose chains must be stitched.
 define equivalence_rules
 EQUIV_NETLIST_$(1) ?= build/$(1)/synth.v
 equiv_$(1) = build/$(1)/equiv_$$(basename $$(notdir $$(EQUIV_NETLIST_$(1))))
@@ -92,8 +92,14 @@ $$(equiv_$(1)).pass: $$(equiv_$(1)).inputs $$(EQUIV_NETLIST_$(1))
 
 equiv-$$($(1)_SHORT): $$(equiv_$(1)).pass
 
-build/$(1)/%.v: build/$(1)/%.odb flow/equiv/netlist.tcl
+build/$(1)/%.v: build/$(1)/%.odb flow/equiv/netlist.tcl flow/equiv/gate_copies.tcl
 	LAYOUT_DB=$$< LAYOUT_NETLIST=$$@ $$(PNR) flow/equiv/netlist.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+# The proof's copy of a netlist from the tree on, with the tree's clock gate copies taken back onto their
+# gates. The layout's own netlist keeps them.
+build/$(1)/%_proof.v: build/$(1)/%.odb flow/equiv/netlist.tcl flow/equiv/gate_copies.tcl
+	LAYOUT_DB=$$< LAYOUT_NETLIST=$$@ $$(PNR) flow/equiv/netlist.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@grep '^gate copies:' $$@.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 

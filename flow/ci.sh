@@ -44,9 +44,8 @@ step slack make checks-slack
 step routing make checks-route
 step early-slice make early-slice
 step early-top make early-top
-# The routed netlists' proof is still open (signoff/pending), so the placed ones are proved here.
 step equivalence make THREADS="$threads" equiv \
-    EQUIV_NETLIST_xeng_slice=build/xeng_slice/place.v EQUIV_NETLIST_xeng_top=build/xeng_top/place.v
+    EQUIV_NETLIST_xeng_slice=build/xeng_slice/final_proof.v EQUIV_NETLIST_xeng_top=build/xeng_top/final_proof.v
 step layout-checks make checks
 step checks-on-bad-inputs make checks-fail
 step scan-shift make scan-shift

@@ -49,7 +49,8 @@ check-scan-top: $(xeng_top_PLACED) $(XENG_SLICE_LEF)
 # BAD INPUTS
 # Each check must fail on its case in tests/cases; a pass there fails this target.
 FAILING_CHECKS = check-fail-cells check-fail-utilization check-fail-channels check-fail-floorplan \
-	check-fail-floorplan-top check-fail-scan check-fail-slack check-fail-route
+	check-fail-floorplan-top check-fail-scan check-fail-slack check-fail-route \
+	check-fail-gate-copies
 .PHONY: $(FAILING_CHECKS)
 checks-fail: $(FAILING_CHECKS)
 
@@ -111,3 +112,11 @@ checks-route: check-route-xeng_slice check-route-xeng_top
 
 check-fail-route:
 	$(call expect_failure,$(PYTHON) flow/checks/flow_route.py --level xeng_top --pending tests/cases/pending_empty tests/cases/route_violations.log,check-fail-route)
+
+# The proof's netlist must refuse a clock gate copy whose enable comes from another net than its gate's.
+check-fail-gate-copies: build/xeng_slice/cts.odb
+	@mkdir -p $(CHECK_LOGS)
+	@if LAYOUT_DB=$< $(PNR) tests/cases/gate_copy_rewired.tcl > $(CHECK_LOGS)/$@.log 2>&1; then \
+		echo "$@: the netlist took a rewired copy back"; exit 1; fi
+	@grep -oE 'gate copies: pin .*' $(CHECK_LOGS)/$@.log
+	@echo "$@: failed as it should"
