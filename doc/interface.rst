@@ -270,7 +270,13 @@ re-arm                                 In one cycle the freeze and
                                        bit falls. TDUMP, TSUM and the trial
                                        and width of TINFO keep the last
                                        crossing. A re-arm wins over a
-                                       crossing compared in the same cycle. Ring writes resume with the
+                                       crossing compared in the same cycle.
+                                       The record is written one cycle
+                                       after the freeze reaches the rings,
+                                       so a re-arm in that cycle wins over
+                                       it too: the freeze lasts one cycle
+                                       and the record keeps the crossing
+                                       before it. Ring writes resume with the
                                        next frame that starts. A crossing
                                        compared after that cycle can freeze
                                        again. Re-arm while not frozen clears

@@ -42,6 +42,18 @@ keeps the count at the cycle where ``trig_out`` rises. Since the freeze
 reaches the rings in that cycle, a test can tell whether the freeze landed
 inside a frame.
 
+A freeze of one cycle needs a re-arm that takes effect in the cycle after
+the freeze, and the documents fix neither end to the cycle. The trigger run
+therefore measures both on a first freeze: the cycles from the header of the
+block that closes the dump to the rise of ``trig_out``, and the cycles from
+a re-arm request to its fall. At the base period the simulator rounds the
+half period of ``clk`` to 368 ps, and ``reg_clk`` then returns to the same
+phase of ``clk`` every 46 of its cycles (625 ``clk`` cycles). Each later
+re-arm is requested a whole number of those steps after the measured one,
+so it takes exactly as long, and the closing header is placed to match. The
+bench finds the step from the clock periods of the run, and the run fails
+if the freeze does not last exactly one cycle.
+
 Checks
 ------
 
@@ -53,7 +65,9 @@ output                     check
 ``vis_last``               the run.
 ``trig_out``               every cycle. It may rise only after the model has
                            a crossing, must rise within 20,000 cycles of it,
-                           and must stay 1 until a re-arm.
+                           and must stay 1 until a re-arm. A freeze placed
+                           for one cycle must rise and fall in the cycles
+                           planned for it.
 ``smpK_ready``             0 in reset. 1 for every beat of a block paced
                            slower than the tile. 0 while the visibility
                            stream is held.
@@ -81,10 +95,12 @@ prints it as ``FIGURE cycles_per_block`` with ``FIGURE tile_columns``.
 Runs
 ----
 
-All runs together take about 550,000 cycles. The sign-off timed them at
+All runs together take about 560,000 cycles. The sign-off timed them at
 30 to 39 s of CPU, depending on the load of the machine, against the 40 s
-that it allows. About 40% of the cycles go to register accesses, at about
-115 ``clk`` cycles each. Cycles are ``clk`` cycles at 735 ps.
+that it allows. The one-cycle freezes added about 13,500 cycles and 1 s.
+The bench check measured 28 s before that change and 31 s after it. About
+40% of the cycles go to register accesses, at about 115 ``clk`` cycles
+each. Cycles are ``clk`` cycles at 735 ps.
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +164,16 @@ that it allows. About 40% of the cycles go to register accesses, at about
        COEFF and THRESHOLD are read and rewritten with their own values
        while those dumps are scattered and evaluated. ``trig_out`` rises
        once for each freeze and stays. The frozen rings must hold every
-       sub-band of each crossing dump.
+       sub-band of each crossing dump. Then, after a core reset, three dumps
+       of one block per slice in sub-band 0 end in pulse blocks of all four
+       slices, on bands whose coefficients (128, 64, 0 and 192) spread them
+       over the trials so that only trial 0 crosses. The first freeze is
+       measured, and the other two are re-armed in the cycle after the
+       freeze reaches the rings, once with slices 0 and 1 and once with
+       slices 2 and 3 closing a cycle after the others. The frame under way
+       in every slice must keep its valid bit at 0.
      - R6, S1, S4
-     - 46,000
+     - 59,500
    * - ``+test=shortdump``
      - Every COEFF is written, with values that make each band touch 32
        words, while the first of three 24-block dumps streams, and is read
@@ -233,6 +256,14 @@ Where the documents leave a point open, the model takes the reading below.
 - A frame that the freeze catches after its first ring word stays
   abandoned when a re-arm comes before its last word. Writes resume with
   the next frame whose header arrives after the re-arm.
+- A re-arm in the cycle after a freeze also drops the record of that
+  crossing, so TDUMP, TSUM and the trial and width of TINFO keep the
+  crossing before it. The design writes the record one cycle after the
+  freeze. The interface said only that a re-arm wins over a crossing
+  compared in the same cycle, and read literally its "keep the last
+  crossing" asked for the newer record. The bench found the case, and
+  Aladfar-XENG interface (Outcomes where requests meet) now states the
+  design's outcome.
 - The model evaluates a dump as soon as its conditions hold, and at once
   while frozen, while the engine evaluates it up to about a block later.
   A test that re-arms right after a freeze therefore waits until NEXT
@@ -254,26 +285,68 @@ Not covered
 - A reset shorter than its minimum length. A slice register that misses
   its reset differs only after a reset of one cycle, which the bench never
   drives.
-- A freeze that lasts a single cycle, which needs a re-arm in the cycle
-  after a crossing and cannot be placed from the ports.
 - ``TILE_COLS`` = 4, which the model supports but no RTL build has used.
 
 Mutant check
 ------------
 
-The sign-off draws 30 mutants over all modules and 20 in control logic.
-With the runs above the bench catches:
+The sign-off draws 30 mutants over all modules and 20 in control logic, once
+at the top level and once at the slice level, where the same bench runs with
+mutants only inside ``u_slice0``. With the runs above the bench catches:
 
-=============  ======  ===  ==========================================
-draw           caught  bar  survivors
-=============  ======  ===  ==========================================
-all modules    28      26   fetch ``word_first`` without reset (slice
-                            2), ring ``frame_active`` feedback inverted
-                            (slice 3)
-control logic  19      14   band power pick enable stuck at 1 (slice 3)
-=============  ======  ===  ==========================================
+=====  =============  ======  ===  ======================================
+level  draw           caught  bar  survivors
+=====  =============  ======  ===  ======================================
+top    all modules    29      26   fetch ``word_first`` without reset
+                                   (slice 2)
+top    control logic  19      14   band power pick enable stuck at 1
+                                   (slice 3)
+slice  all modules    27      26   input bank set 0 group B enable,
+                                   accumulator memory check, snapshot
+                                   busy term
+slice  control logic  19      14   command dump number enable stuck at 1
+=====  =============  ======  ===  ======================================
 
-The first survivor differs only after a one-cycle reset. The second keeps
-``frame_active`` toggling, which drops a frame just as the RTL does unless
-the freeze lasts one cycle. The third reloads the picked band sum in
-cycles where nothing reads it, so we take it as equivalent at the ports.
+The one-cycle freezes of the trigger run catch the ring ``frame_active``
+mutant of the top draw, whose feedback toggles the flag in every cycle of a
+frame. A freeze of two cycles or more always meets it high, so only a
+freeze of one cycle shows it.
+
+We found no behaviour at the ports, within the rules of Aladfar-XENG
+interface, that tells the remaining survivors from the design. For each of
+them we also compared every output in every cycle of all ten runs against
+the unmutated design. Only the accumulator memory check moved anything.
+
+- Fetch ``word_first`` without reset. It loads ``read_first`` in every
+  cycle, and ``read_first`` is reset, so ``word_first`` is 0 from the
+  second cycle of any reset. Every register sees a reset for at least eight
+  cycles, so only a reset of one cycle, shorter than the minimum, tells
+  them apart.
+- Band power pick enable stuck at 1. The picked sum and its touched bit
+  are loaded in every cycle instead of only on a block's first product and
+  during a capture. They are used only in the cycle after those loads,
+  except as the input of snapshot entry 63 while the port shifts a snapshot
+  out. The next capture shifts in all 64 entries before any of those
+  reaches the port.
+- Input bank set 0 group B enabled by every read of set 1. While set 0
+  fills, such a cycle writes the beat on the bus into group B at the sample
+  time being filled. The block's own group B beat for that sample time is
+  always written after it, and a cut block restarts the set from beat 0.
+  While set 0 does not fill, the extra enable is a read that nothing uses.
+- Accumulator memory check on the other memory. Consecutive word items
+  alternate between the even and odd memories, so the check in the design
+  never holds an item back. The mutant holds one back by a cycle where it
+  would follow the one before by three cycles, which happens only after an
+  earlier item was held up. Words, their order and the ring contents stay the
+  same. The documents fix no cycle for a visibility word or a ring write,
+  so we do not check one. The outputs of the gap, trigger and resets runs
+  move by a cycle here and there.
+- Snapshot busy term without ``out_left[3]``. Busy also holds while
+  ``pwr_valid`` is 1, and ``pwr_valid`` stays 1 from the first band loaded
+  to the port until the last is taken. The term therefore only matters
+  with 64 bands left, and bit 3 is 0 there.
+- Command dump number enable stuck at 1. The dump number of a command is
+  used only for the header word and late bit of a frame and for the first
+  word of a block. While the command stage holds a block's first item, the
+  input register holds that item or a later product of the same block, and
+  both carry the same dump number.

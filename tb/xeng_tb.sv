@@ -106,6 +106,9 @@ module xeng_tb;
     int freeze_place[SLICES];
 
     bit trig_seen;
+    bit trig_before;
+    longint trig_rise_cycle;
+    longint trig_fall_cycle;
     int trig_rises;
     int freezes_seen;
     longint freeze_cycle;
@@ -121,6 +124,7 @@ module xeng_tb;
 
     bit ack_before;
     logic [31:0] rdata_before;
+    realtime request_start;
 
     function automatic void fail(string message);
         verdict::fail(message);
@@ -257,6 +261,11 @@ module xeng_tb;
 
     // TRIGGER MONITOR
     function automatic void watch_trigger();
+        if (trig_out === 1'b1 && !trig_before)
+            trig_rise_cycle = cycle;
+        if (trig_out !== 1'b1 && trig_before)
+            trig_fall_cycle = cycle;
+        trig_before = (trig_out === 1'b1);
         if (model.freezes != freezes_seen) begin
             freezes_seen = model.freezes;
             freeze_cycle = cycle;
@@ -458,6 +467,7 @@ module xeng_tb;
             reg_addr = request_address;
             reg_wdata = request_data;
             reg_req = 1;
+            request_start = $realtime;
             forever begin
                 @(negedge reg_clk) #0.1;
                 if (!reg_rst_n) begin
@@ -1223,6 +1233,158 @@ module xeng_tb;
             fail($sformatf("trig_out rose %0d times for three freezes", trig_rises));
         check_valid_bits();
         check_ring_dump(first + 16'(second));
+
+        one_cycle_freeze();
+    endtask
+
+    // ONE-CYCLE FREEZE
+    // Later re-arms are requested at the phase of both clocks measured on the first freeze, a whole number of
+    // clk cycles later, so they take exactly as long and land in the cycle after the freeze reaches the rings.
+    localparam int CLOSING_GAP = 2 * BLOCK_CYCLES + 64;   // from the block before, so the slice is idle
+
+    longint closing_latency;
+    longint rearm_fall;
+    realtime rearm_request;
+    longint phase_cycles;
+    realtime phase_time;
+
+    task automatic one_cycle_freeze();
+        bit [15:0] first = 16'($urandom);
+        int pulse_bands[SLICES] = '{5, BANDS + 9, 2 * BANDS + 10, 3 * BANDS + 4};
+        int pulse_coeffs[SLICES] = '{128, 64, 0, 192};
+        int pulses[3] = '{1, 4, 7};
+        int closings[3] = '{3, 6, 9};
+        core_model shadow;
+        bit [19:0] threshold = '0;
+        realtime start;
+        longint clk_ps;
+        longint reg_ps = longint'(REG_PERIOD * 1000.0);
+
+        // Sub-band 0 alone with one block a dump, so the block that closes a dump sends the frame before it
+        core_reset_pulse(16);
+        wait_engine_ready();
+        for (int k = 0; k < SLICES; k++)
+            stim.reserved[pulse_bands[k]] = 1;
+        for (int i = 0; i <= closings[2]; i++)
+            for (int k = 0; k < SLICES; k++)
+                stim.add_dump(k, first + 16'(i), 1, SAMPLES_FULL, i);
+        foreach (pulses[i])
+            for (int k = 0; k < SLICES; k++)
+                stim.plant(pulse_bands[k], pulses[i]);
+        for (int k = 0; k < SLICES; k++)
+            foreach (stim.plan[k][i])
+                if (stim.plan[k][i].dump_index == closings[0])
+                    stim.plan[k][i].period = CLOSING_GAP;
+
+        // TRIAL 0 ALONE CROSSES
+        // At this shift a noise block has power 0 and a pulse block 1. The four pulse bands spread over the
+        // trials with four delay patterns, so only trial 0 of a pulse dump sums all four, and nothing compared
+        // after it freezes again once the re-arm is in.
+        write_register(REG_PSHIFT, 18);
+        for (int k = 0; k < SLICES; k++)
+            set_coeff(pulse_bands[k], pulse_coeffs[k]);
+        shadow = stim.predict(model);
+        foreach (shadow.log[i]) begin
+            bit planted = 0;
+            foreach (pulses[j])
+                planted |= (shadow.log[i].dump == first + 16'(pulses[j]));
+            for (int d = planted ? 1 : 0; d < TRIALS; d++)
+                if (shadow.log[i].sums[d][0] > threshold)
+                    threshold = shadow.log[i].sums[d][0];
+        end
+        foreach (pulses[i]) begin
+            int entry = stim.log_entry(shadow, first + 16'(pulses[i]));
+            if (entry < 0 || shadow.log[entry].sums[0][0] <= threshold)
+                fail($sformatf("trial 0 of pulse dump %0d does not stand above every other sum, %0d", pulses[i], threshold));
+        end
+        set_one_threshold(1, threshold);
+        write_register(REG_CONTROL, 1);
+
+        // PHASE OF THE TWO CLOCKS
+        @(negedge clk);
+        start = $realtime;
+        @(negedge clk);
+        clk_ps = longint'(($realtime - start) * 1000.0 + 0.5);
+        phase_cycles = 0;
+        for (int m = 1; m <= 1000 && phase_cycles == 0; m++)
+            if ((reg_ps * m) % clk_ps == 0) begin
+                phase_cycles = reg_ps * m / clk_ps;
+                phase_time = m * REG_PERIOD;
+            end
+        if (phase_cycles == 0)
+            fail($sformatf("a clk period of %0d ps never returns to the phase of reg_clk", clk_ps));
+
+        // MEASURED FREEZE
+        queue_blocks(0, closings[0]);
+        wait_crossing();
+        closing_latency = trig_rise_cycle - starts[0][starts[0].size() - 1];
+        for (int k = 1; k < SLICES; k++)
+            if (starts[k][starts[k].size() - 1] != starts[0][starts[0].size() - 1])
+                fail($sformatf("slice %0d took the closing header apart from slice 0", k));
+        write_register(REG_REARM, 0);
+        rearm_request = request_start;
+        rearm_fall = trig_fall_cycle;
+
+        // ONE CYCLE, EACH HALF OF THE SLICES ONE CYCLE LATE
+        // A slice that closes one cycle before the others meets the freeze one cycle later in its frame.
+        send(closings[0] + 1, closings[1] - 1);
+        short_freeze(closings[1], '{1, 1, 0, 0});
+        send(closings[1] + 1, closings[2] - 1);
+        short_freeze(closings[2], '{0, 0, 1, 1});
+        check_register(REG_STATUS);
+        check_record();
+    endtask
+
+    task automatic short_freeze(int closing, bit late[SLICES]);
+        longint earliest = 0;
+        longint target;
+        int steps = 1;
+        realtime request;
+        bit [15:0] kept_dump = model.record_dump;
+        bit [6:0] kept_trial = model.record_trial;
+        bit [3:0] kept_width = model.record_width;
+        bit [18:0] kept_sum = model.record_sum;
+
+        // CLOSING HEADER
+        for (int k = 0; k < SLICES; k++)
+            if (starts[k][starts[k].size() - 1] + CLOSING_GAP + 1 > earliest)
+                earliest = starts[k][starts[k].size() - 1] + CLOSING_GAP + 1;
+        while (rearm_fall + steps * phase_cycles - 1 - closing_latency < earliest)
+            steps++;
+        target = rearm_fall + steps * phase_cycles - 1 - closing_latency;
+        request = rearm_request + steps * phase_time;
+        for (int k = 0; k < SLICES; k++)
+            foreach (stim.plan[k][i])
+                if (stim.plan[k][i].dump_index == closing)
+                    stim.plan[k][i].not_before = late[k] ? target : target - 1;
+        queue_blocks(closing, closing);
+
+        // RE-ARM IN THE NEXT CYCLE
+        // The record is written in the cycle after the freeze, so this re-arm leaves the crossing before it.
+        if (request - REG_PERIOD / 2.0 > $realtime)
+            #(request - REG_PERIOD / 2.0 - $realtime);
+        write_register(REG_REARM, 0);
+        model.record_dump = kept_dump;
+        model.record_trial = kept_trial;
+        model.record_width = kept_width;
+        model.record_sum = kept_sum;
+        if (request_start < request - 0.01 || request_start > request + 0.01)
+            fail($sformatf("the re-arm was requested at %t, not at %t", request_start, request));
+        for (int k = 0; k < SLICES; k++)
+            if (starts[k][starts[k].size() - 1] != (late[k] ? target : target - 1))
+                fail($sformatf("slice %0d took the closing header of dump %0d in cycle %0d, not %0d", k, closing,
+                               starts[k][starts[k].size() - 1], late[k] ? target : target - 1));
+        if (trig_rise_cycle != target + closing_latency || trig_fall_cycle != trig_rise_cycle + 1)
+            fail($sformatf("trig_out rose in cycle %0d and fell in %0d, where a freeze of one cycle was placed at %0d",
+                           trig_rise_cycle, trig_fall_cycle, target + closing_latency));
+
+        // ABANDONED FRAMES
+        // The frame under way in every slice ends after the re-arm, and its valid bit must stay 0.
+        wait_streams_idle();
+        wait_visibility_drained();
+        wait_cycles(20);
+        for (int k = 0; k < SLICES; k++)
+            check_register(ring_address(k, VALID_WORD, 0), $sformatf("valid bits of slice %0d after a freeze of one cycle", k));
     endtask
 
     // SHORTEST DUMP
@@ -1698,6 +1860,9 @@ module xeng_tb;
         frame_place = '{default: 0};
         freeze_place = '{default: 0};
         trig_seen = 0;
+        trig_before = 0;
+        trig_rise_cycle = 0;
+        trig_fall_cycle = 0;
         trig_rises = 0;
         freezes_seen = 0;
         freeze_cycle = 0;
