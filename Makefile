@@ -21,6 +21,10 @@ TOP_RTL = $(SLICE_RTL) $(call packages_first,$(wildcard rtl/top/*.sv))
 
 # LEVELS
 LEVELS = xeng_slice xeng_top
+
+# The ECO revision raises clk from 735 ps to 709 ps by a round on each level's routed database.
+ECO_PERIOD ?= 709
+ECO_STAGE ?= eco709
 xeng_slice_RTL = $(SLICE_RTL)
 xeng_slice_MEMORIES = fakeram_256x64 fakeram_256x128
 xeng_slice_BLACKBOXES =
@@ -274,16 +278,24 @@ scan-shift-fail: $(SCAN_DIR)/xeng_slice.f $(SCAN_BAD)
 # The slice netlist is linked under each instance of the top, with the parasitics of both levels, in a
 # session for each mode and corner. The block view times the top alone on the slice's timing models, as
 # its own sign-off does, beside it. Negative slack of the flat view must stand in the pending list.
-FLAT_DIR = build/flat
+FLAT_DIR ?= build/flat
 FLAT_STAGE ?= final
+FLAT_VIEWS ?= build/xeng_slice/views
+FLAT_PERIOD ?= 735
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 flat_inputs = $(foreach level,$(LEVELS),build/$(level)/$(FLAT_STAGE).v build/$(level)/$(FLAT_STAGE).spef) \
-	$(foreach corner,$(FLAT_CORNERS),build/xeng_slice/views/xeng_slice_$(corner).lib)
+	$(foreach corner,$(FLAT_CORNERS),$(FLAT_VIEWS)/xeng_slice_$(corner).lib)
 flat_env = FLAT_SLICE_NETLIST=build/xeng_slice/$(FLAT_STAGE).v FLAT_TOP_NETLIST=build/xeng_top/$(FLAT_STAGE).v \
-	FLAT_SLICE_SPEF=build/xeng_slice/$(FLAT_STAGE).spef FLAT_TOP_SPEF=build/xeng_top/$(FLAT_STAGE).spef
+	FLAT_SLICE_SPEF=build/xeng_slice/$(FLAT_STAGE).spef FLAT_TOP_SPEF=build/xeng_top/$(FLAT_STAGE).spef \
+	CLK_PERIOD=$(FLAT_PERIOD)
 
-.PHONY: flat-timing flat-timing-fail
+.PHONY: flat-timing flat-timing-fail flat-timing-eco
+
+# The ECO revision at its own clock, on its own netlists and slice views.
+flat-timing-eco:
+	@$(MAKE) --no-print-directory flat-timing FLAT_STAGE=$(ECO_STAGE) FLAT_VIEWS=build/xeng_slice/views_$(ECO_STAGE) \
+		FLAT_PERIOD=$(ECO_PERIOD) FLAT_DIR=build/flat_$(ECO_STAGE)
 
 flat-timing: $(flat_inputs) flow/checks/flat_timing.tcl
 	@mkdir -p $(FLAT_DIR)
@@ -292,7 +304,7 @@ flat-timing: $(flat_inputs) flow/checks/flat_timing.tcl
 		sdc=flow/constraints/xeng_top.sdc; [ $$mode = func ] || sdc=flow/constraints/xeng_top_$$mode.sdc; \
 		log=$(FLAT_DIR)/$${view}_$${mode}_$$corner.log; \
 		$(flat_env) FLAT_VIEW=$$view FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc \
-			FLAT_SLICE_LIB=build/xeng_slice/views/xeng_slice_$$corner.lib FLAT_REPORTS=$(FLAT_DIR) \
+			FLAT_SLICE_LIB=$(FLAT_VIEWS)/xeng_slice_$$corner.lib FLAT_REPORTS=$(FLAT_DIR) \
 			FLAT_PENDING=$(SIGNOFF_DIR)/pending $(PNR) flow/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
 		grep -aE '^(timing|PASS|LISTED|FAIL)' $$log || tail -5 $$log; \
 	done; done; done; \
@@ -313,17 +325,20 @@ flat-timing-fail: $(flat_inputs) flow/checks/flat_timing.tcl
 # configuration reads. Each sign-off configuration then runs whole, one at a time, and the project's own
 # checks follow. A failing step does not stop the steps after it, and a layout stage that failed is not
 # tried again by the later steps. A new layout target goes into SIGNOFF_LAYOUTS.
-SIGNOFF_LAYOUTS ?= gds-slice views-slice eco-slice gds-top eco-top
-SIGNOFF_OWN ?= xcheck scan-shift flat-timing checks checks-slack checks-route
-SIGNOFF_STEPS = signoff-layouts $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_OWN)
-signoff_kept = synth.v floorplan.odb grid.odb place.odb cts.odb groute.odb route.odb final.odb eco.odb final.gds
+# The ECO revision's configurations (LEVEL-eco) follow the base revision's.
+SIGNOFF_LAYOUTS ?= gds-slice views-slice eco-slice gds-top eco-top eco-revision
+SIGNOFF_OWN ?= xcheck scan-shift flat-timing flat-timing-eco checks checks-slack checks-slack-eco checks-route
+SIGNOFF_CONFIGS = $(LEVELS) $(addsuffix -eco,$(LEVELS))
+SIGNOFF_STEPS = signoff-layouts $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN)
+signoff_kept = synth.v floorplan.odb grid.odb place.odb cts.odb groute.odb route.odb final.odb eco.odb final.gds \
+	$(ECO_STAGE).odb $(ECO_STAGE).gds
 signoff_keep = $(foreach level,$(LEVELS),$(foreach file,$(signoff_kept),-o build/$(level)/$(file)))
 
-.PHONY: signoff signoff-layouts $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-layouts $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 signoff-layouts: $(SIGNOFF_LAYOUTS)
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run $(SIGNOFF_DIR)/$*.toml
 
 signoff:

@@ -370,3 +370,15 @@ buffers and move cells by up to 10 um, touching at most 3% of each level's
 instances in total, and the one slice master must close in all four
 placements. Placement whitespace near the tile and the channel drivers is
 kept for it.
+
+Each level has one round, a script on the base revision's routed database
+(``make eco-revision``). It reads the routed parasitics, repairs setup at
+709 ps to the routed stage's margin (20 ps in the slice, 40 ps at the top)
+and hold misses, with sizing, threshold swaps and buffers only, legalizes
+only the cells it changed within 10 um, and routes their nets again. It
+writes ``eco709`` beside the base revision's ``final`` database, with its
+own GDS, and the slice's round writes the views that the top's round and
+sign-off read. The round prints how many instances it touched. The ECO
+revision's sign-off configurations (``xeng_slice-eco``, ``xeng_top-eco``)
+include the same limits, time ``clk`` at 709 ps and freeze ports, logic,
+clock tree, pins, pin order and outline against the base revision.

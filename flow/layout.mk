@@ -151,3 +151,48 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_VIEWS)
 	  $(foreach master,$(xeng_top_MEMORIES) $(xeng_slice_MEMORIES),$(PLATFORM_DIR)/lef/$(master).lef) $(SLICE_VIEWS)/xeng_slice.lef \
 	  --gds $(CELL_GDS) $(SLICE_DIR)/final.gds --blocks xeng_slice > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	@tail -3 $(TOP_DIR)/gds.log
+
+# ECO REVISION
+# The ECO revision's round (ECO_STAGE, at ECO_PERIOD) starts from each level's routed database of the
+# base revision, which stays as it is. The slice's round comes first, and the top's round times the slices
+# by the views of the slice's round.
+SLICE_ECO_VIEWS := $(SLICE_DIR)/views_$(ECO_STAGE)
+eco_env = CLK_PERIOD=$(ECO_PERIOD) ECO_STAGE=$(ECO_STAGE) CORNERS="$(ROUTE_CORNERS)"
+
+.PHONY: eco-revision eco-revision-slice eco-revision-top
+
+eco-revision: eco-revision-slice eco-revision-top
+eco-revision-slice: $(SLICE_DIR)/$(ECO_STAGE).gds $(SLICE_ECO_VIEWS)/xeng_slice.lef $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib \
+  $(SLICE_ECO_VIEWS)/xeng_slice_TT.lib $(SLICE_ECO_VIEWS)/xeng_slice_FF.lib
+eco-revision-top: $(TOP_DIR)/$(ECO_STAGE).gds
+
+$(SLICE_DIR)/$(ECO_STAGE).odb: $(SLICE_DIR)/final.odb $(SLICE_SDC) $(LAYOUT_DIR)/eco.tcl $(slice_settings) \
+  $(call layout_hooks,eco)
+	$(call run_stage,$(slice_env) $(eco_env),$(LAYOUT_DIR)/eco.tcl,$(SLICE_DIR)/$(ECO_STAGE).log)
+
+$(SLICE_ECO_VIEWS)/xeng_slice_%.lib: $(SLICE_DIR)/$(ECO_STAGE).odb $(SLICE_SDC) $(LAYOUT_DIR)/views.tcl $(slice_settings)
+	$(call run_stage,$(slice_env) CLK_PERIOD=$(ECO_PERIOD) VIEWS_DIR=$(SLICE_ECO_VIEWS) CORNER=$* STAGE=$(ECO_STAGE),$(LAYOUT_DIR)/views.tcl,$(SLICE_DIR)/views_$(ECO_STAGE)_$*.log)
+
+$(SLICE_ECO_VIEWS)/xeng_slice.lef: $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib
+
+$(TOP_DIR)/$(ECO_STAGE).odb: $(TOP_DIR)/final.odb $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib $(SLICE_ECO_VIEWS)/xeng_slice_FF.lib \
+  $(TOP_SDC) $(LAYOUT_DIR)/eco.tcl $(top_settings) $(call layout_hooks,eco)
+	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(eco_env),$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(ECO_STAGE).log)
+
+$(SLICE_DIR)/$(ECO_STAGE).def $(SLICE_DIR)/$(ECO_STAGE).v $(SLICE_DIR)/$(ECO_STAGE).spef: $(SLICE_DIR)/$(ECO_STAGE).odb ;
+$(TOP_DIR)/$(ECO_STAGE).def $(TOP_DIR)/$(ECO_STAGE).v $(TOP_DIR)/$(ECO_STAGE).spef: $(TOP_DIR)/$(ECO_STAGE).odb ;
+
+$(SLICE_DIR)/$(ECO_STAGE).gds: $(SLICE_DIR)/$(ECO_STAGE).def $(GDS_SCRIPT)
+	$(PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $< --out $@ \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(foreach master,$(xeng_slice_MEMORIES),$(PLATFORM_DIR)/lef/$(master).lef) \
+	  --gds $(CELL_GDS) > $(SLICE_DIR)/gds_$(ECO_STAGE).log 2>&1 || { tail -20 $(SLICE_DIR)/gds_$(ECO_STAGE).log; exit 1; }
+	@tail -3 $(SLICE_DIR)/gds_$(ECO_STAGE).log
+
+# The top's database holds the base revision's slice abstract, whose pins and outline the round keeps.
+$(TOP_DIR)/$(ECO_STAGE).gds: $(TOP_DIR)/$(ECO_STAGE).def $(SLICE_DIR)/$(ECO_STAGE).gds $(SLICE_ECO_VIEWS)/xeng_slice.lef $(GDS_SCRIPT)
+	$(PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $< --out $@ \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(foreach master,$(xeng_top_MEMORIES) $(xeng_slice_MEMORIES),$(PLATFORM_DIR)/lef/$(master).lef) $(SLICE_ECO_VIEWS)/xeng_slice.lef \
+	  --gds $(CELL_GDS) $(SLICE_DIR)/$(ECO_STAGE).gds --blocks xeng_slice > $(TOP_DIR)/gds_$(ECO_STAGE).log 2>&1 || { tail -20 $(TOP_DIR)/gds_$(ECO_STAGE).log; exit 1; }
+	@tail -3 $(TOP_DIR)/gds_$(ECO_STAGE).log

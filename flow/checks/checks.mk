@@ -87,6 +87,12 @@ check-slack-%: build/%/place.log
 
 checks-slack: check-slack-xeng_slice check-slack-xeng_top
 
+# The ECO revision's round at its own clock.
+checks-slack-eco: check-slack-eco-xeng_slice check-slack-eco-xeng_top
+
+check-slack-eco-%: build/%/$(ECO_STAGE).odb
+	$(PYTHON) flow/checks/flow_slack.py --level $* --period $(ECO_PERIOD) build/$*/$(ECO_STAGE).log
+
 check-fail-slack:
 	$(call expect_failure,$(PYTHON) flow/checks/flow_slack.py --level xeng_top --pending tests/cases/pending_empty tests/cases/place_negative.log,check-fail-slack)
 

@@ -10,9 +10,16 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $build_dir/final.spef
 }
+# The base revision's round writes eco.odb at 735 ps, and the ECO revision's writes eco709.odb at 709 ps
+# from the same routed database.
 set eco_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : [lindex $report_periods 0]}]
-report_timing_at eco_before $eco_period
-report_hold eco_before
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+if {[info exists ${eco_stage}_setup_margin]} {
+  set eco_setup_margin [set ${eco_stage}_setup_margin]
+  set eco_hold_margin [set ${eco_stage}_hold_margin]
+}
+report_timing_at ${eco_stage}_before $eco_period
+report_hold ${eco_stage}_before
 
 # BASELINE
 # Master and place of every cell before the round, to count what it touches and how far cells move.
@@ -67,8 +74,8 @@ foreach net [dict values $touched_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $reports/${eco_stage}_congestion.rpt
+detailed_route -output_drc $reports/${eco_stage}_drc.rpt -verbose 1
 filler_placement $filler_cells
 check_placement -verbose
 
@@ -110,19 +117,19 @@ if {$farthest > $eco_max_move} {
 }
 
 run_hooks eco_end
-write_stage eco
-write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/eco.v
+write_stage $eco_stage
+write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/$eco_stage.v
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
+write_spef $build_dir/$eco_stage.spef
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/$eco_stage.spef
 }
 
 # REPORTS
-report_route_violations $reports/eco_drc.rpt
-report_timing_at eco_after $eco_period
-report_stage eco
-report_clock_tree eco
+report_route_violations $reports/${eco_stage}_drc.rpt
+report_timing_at ${eco_stage}_after $eco_period
+report_stage $eco_stage
+report_clock_tree $eco_stage

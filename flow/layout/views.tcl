@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
-set views_dir $build_dir/views
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
 file mkdir $views_dir
 
 # CONSTRAINTS
