@@ -372,9 +372,11 @@ placements. Placement whitespace near the tile and the channel drivers is
 kept for it.
 
 Each level has one round, a script on the base revision's routed database
-(``make eco-revision``). It reads the routed parasitics, repairs setup at
-709 ps to the routed stage's margin (20 ps in the slice, 40 ps at the top)
-and hold misses, with sizing, threshold swaps and buffers only, legalizes
+(``make eco-revision``). It reads the parasitics that the sign-off
+command's own extraction gives for the base revision, which read long
+top-level nets up to 40 ps slower than the flow's extraction, repairs setup
+at 709 ps to the routed stage's margin (20 ps in the slice, 40 ps at the
+top) and hold misses, with sizing, threshold swaps and buffers only, legalizes
 only the cells it changed within 10 um, and routes their nets again. It
 writes ``eco709`` beside the base revision's ``final`` database, with its
 own GDS, and the slice's round writes the views that the top's round and

@@ -166,18 +166,35 @@ eco-revision-slice: $(SLICE_DIR)/$(ECO_STAGE).gds $(SLICE_ECO_VIEWS)/xeng_slice.
   $(SLICE_ECO_VIEWS)/xeng_slice_TT.lib $(SLICE_ECO_VIEWS)/xeng_slice_FF.lib
 eco-revision-top: $(TOP_DIR)/$(ECO_STAGE).gds
 
-$(SLICE_DIR)/$(ECO_STAGE).odb: $(SLICE_DIR)/final.odb $(SLICE_SDC) $(LAYOUT_DIR)/eco.tcl $(slice_settings) \
-  $(call layout_hooks,eco)
-	$(call run_stage,$(slice_env) $(eco_env),$(LAYOUT_DIR)/eco.tcl,$(SLICE_DIR)/$(ECO_STAGE).log)
+# The round reads sign-off's own extraction of the base revision's layout, from a run of the sign-off
+# command's parasitics check alone.
+SLICE_ECO_PARASITICS := $(SLICE_DIR)/eco_parasitics
+TOP_ECO_PARASITICS := $(TOP_DIR)/eco_parasitics
+
+$(SLICE_ECO_PARASITICS)/parasitics/SS.spef: $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_DIR)/xeng_slice.toml --only parasitics --out $(SLICE_ECO_PARASITICS) \
+	  > $(SLICE_DIR)/eco_parasitics.log 2>&1 || { tail -20 $(SLICE_DIR)/eco_parasitics.log; exit 1; }
+	@test -f $(SLICE_ECO_PARASITICS)/parasitics/FF.spef
+
+$(TOP_ECO_PARASITICS)/parasitics/SS.spef: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(SLICE_DIR)/final.gds \
+  $(SLICE_VIEWS)/xeng_slice_SS.lib $(SLICE_VIEWS)/xeng_slice_TT.lib $(SLICE_VIEWS)/xeng_slice_FF.lib
+	$(SIGNOFF) run $(SIGNOFF_DIR)/xeng_top.toml --only parasitics --out $(TOP_ECO_PARASITICS) \
+	  > $(TOP_DIR)/eco_parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/eco_parasitics.log; exit 1; }
+	@test -f $(TOP_ECO_PARASITICS)/parasitics/FF.spef
+
+$(SLICE_DIR)/$(ECO_STAGE).odb: $(SLICE_DIR)/final.odb $(SLICE_ECO_PARASITICS)/parasitics/SS.spef $(SLICE_SDC) \
+  $(LAYOUT_DIR)/eco.tcl $(slice_settings) $(call layout_hooks,eco)
+	$(call run_stage,$(slice_env) $(eco_env) ECO_PARASITICS=$(SLICE_ECO_PARASITICS)/parasitics,$(LAYOUT_DIR)/eco.tcl,$(SLICE_DIR)/$(ECO_STAGE).log)
 
 $(SLICE_ECO_VIEWS)/xeng_slice_%.lib: $(SLICE_DIR)/$(ECO_STAGE).odb $(SLICE_SDC) $(LAYOUT_DIR)/views.tcl $(slice_settings)
 	$(call run_stage,$(slice_env) CLK_PERIOD=$(ECO_PERIOD) VIEWS_DIR=$(SLICE_ECO_VIEWS) CORNER=$* STAGE=$(ECO_STAGE),$(LAYOUT_DIR)/views.tcl,$(SLICE_DIR)/views_$(ECO_STAGE)_$*.log)
 
 $(SLICE_ECO_VIEWS)/xeng_slice.lef: $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib
 
-$(TOP_DIR)/$(ECO_STAGE).odb: $(TOP_DIR)/final.odb $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib $(SLICE_ECO_VIEWS)/xeng_slice_FF.lib \
-  $(TOP_SDC) $(LAYOUT_DIR)/eco.tcl $(top_settings) $(call layout_hooks,eco)
-	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(eco_env),$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(ECO_STAGE).log)
+$(TOP_DIR)/$(ECO_STAGE).odb: $(TOP_DIR)/final.odb $(TOP_ECO_PARASITICS)/parasitics/SS.spef \
+  $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib $(SLICE_ECO_VIEWS)/xeng_slice_FF.lib $(TOP_SDC) $(LAYOUT_DIR)/eco.tcl $(top_settings) \
+  $(call layout_hooks,eco)
+	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(eco_env) ECO_PARASITICS=$(TOP_ECO_PARASITICS)/parasitics,$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(ECO_STAGE).log)
 
 $(SLICE_DIR)/$(ECO_STAGE).def $(SLICE_DIR)/$(ECO_STAGE).v $(SLICE_DIR)/$(ECO_STAGE).spef: $(SLICE_DIR)/$(ECO_STAGE).odb ;
 $(TOP_DIR)/$(ECO_STAGE).def $(TOP_DIR)/$(ECO_STAGE).v $(TOP_DIR)/$(ECO_STAGE).spef: $(TOP_DIR)/$(ECO_STAGE).odb ;

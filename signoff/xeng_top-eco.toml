@@ -40,6 +40,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "xeng_slice"
 lef = "build/xeng_slice/views_eco709/xeng_slice.lef"
+report = "build/signoff/xeng_slice-eco/report.json"
 gds = "build/xeng_slice/eco709.gds"
 lib = { slow = "build/xeng_slice/views_eco709/xeng_slice_SS.lib", typical = "build/xeng_slice/views_eco709/xeng_slice_TT.lib", fast = "build/xeng_slice/views_eco709/xeng_slice_FF.lib" }
 

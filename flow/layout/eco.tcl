@@ -7,8 +7,14 @@ set reports $build_dir/reports
 set block [ord::get_db_block]
 
 # PARASITICS
+# With ECO_PARASITICS the round reads sign-off's extraction of the routed layout, one file a corner, since
+# that extraction reads long top-level nets up to 40 ps slower than the flow's own.
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/final.spef
+  if {[info exists ::env(ECO_PARASITICS)]} {
+    read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
+  } else {
+    read_spef -corner $corner $build_dir/final.spef
+  }
 }
 # The base revision's round writes eco.odb at 735 ps, and the ECO revision's writes eco709.odb at 709 ps
 # from the same routed database.

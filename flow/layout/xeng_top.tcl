@@ -109,8 +109,8 @@ set routed_hold_margin 5
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}  ;# each implant takes its own
 
 # ECO
-# The base revision's round mends misses only. The ECO revision's round at 709 ps repairs setup to the
-# same margin as the routed stage, since sign-off's extraction can read a path worse than the flow's.
+# The base revision's round mends misses only. The ECO revision's round at 709 ps repairs setup on
+# sign-off's extraction to the routed stage's margin, which leaves room for the nets that it routes again.
 set eco_setup_margin 0
 set eco_hold_margin 0
 set eco709_setup_margin 40
