@@ -327,7 +327,8 @@ flat-timing-fail: $(flat_inputs) flow/checks/flat_timing.tcl
 # tried again by the later steps. A new layout target goes into SIGNOFF_LAYOUTS.
 # The ECO revision's configurations (LEVEL-eco) follow the base revision's.
 SIGNOFF_LAYOUTS ?= gds-slice views-slice eco-slice gds-top eco-top eco-revision
-SIGNOFF_OWN ?= xcheck scan-shift flat-timing flat-timing-eco checks checks-slack checks-slack-eco checks-route
+SIGNOFF_OWN ?= xcheck scan-shift flat-timing flat-timing-eco checks checks-slack checks-slack-eco checks-route \
+	checks-ir
 SIGNOFF_CONFIGS = $(LEVELS) $(addsuffix -eco,$(LEVELS))
 SIGNOFF_STEPS = signoff-layouts $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN)
 signoff_kept = synth.v floorplan.odb grid.odb place.odb cts.odb groute.odb route.odb final.odb eco.odb final.gds \
@@ -338,8 +339,9 @@ signoff_keep = $(foreach level,$(LEVELS),$(foreach file,$(signoff_kept),-o build
 
 signoff-layouts: $(SIGNOFF_LAYOUTS)
 
+# SIGNOFF_ARGS passes options such as --record or -j N to every run.
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
-	$(SIGNOFF) run $(SIGNOFF_DIR)/$*.toml
+	$(SIGNOFF) run $(SIGNOFF_DIR)/$*.toml $(SIGNOFF_ARGS)
 
 signoff:
 	@failed=0; summary=; \

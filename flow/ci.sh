@@ -42,6 +42,7 @@ step layout-slice make THREADS="$threads" layout-slice final-slice gds-slice vie
 step layout-top make THREADS="$threads" layout-top final-top gds-top
 step slack make checks-slack
 step routing make checks-route
+step ir-drop make checks-ir
 step early-slice make early-slice
 step early-top make early-top
 step equivalence make THREADS="$threads" equiv \

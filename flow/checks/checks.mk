@@ -50,7 +50,7 @@ check-scan-top: $(xeng_top_PLACED) $(XENG_SLICE_LEF)
 # Each check must fail on its case in tests/cases; a pass there fails this target.
 FAILING_CHECKS = check-fail-cells check-fail-utilization check-fail-channels check-fail-floorplan \
 	check-fail-floorplan-top check-fail-scan check-fail-slack check-fail-route \
-	check-fail-gate-copies
+	check-fail-gate-copies check-fail-ir
 .PHONY: $(FAILING_CHECKS)
 checks-fail: $(FAILING_CHECKS)
 
@@ -126,3 +126,17 @@ check-fail-gate-copies: build/xeng_slice/cts.odb
 		echo "$@: the netlist took a rewired copy back"; exit 1; fi
 	@grep -oE 'gate copies: pin .*' $(CHECK_LOGS)/$@.log
 	@echo "$@: failed as it should"
+
+# STATIC DROP
+# The flow's own drop analysis of the routed layout, fed at the bump sites (the top) or over the supply
+# pins (the slice), against each level's share: 0.5% in the slice and 2.0% at the top.
+IR_LIMIT_xeng_slice = 0.5
+IR_LIMIT_xeng_top = 2.0
+
+checks-ir: check-ir-xeng_slice check-ir-xeng_top
+
+check-ir-%: build/%/final.odb
+	$(PYTHON) flow/checks/flow_ir.py --level $* --limit $(IR_LIMIT_$*) build/$*/finish.log
+
+check-fail-ir:
+	$(call expect_failure,$(PYTHON) flow/checks/flow_ir.py --level xeng_top --limit 2.0 tests/cases/ir_high.log,check-fail-ir)

@@ -290,14 +290,15 @@ proc report_channel_cuts {} {
 # STATIC IR DROP
 # Cells draw their power at the loaded corner with the default activity, memories and slices the power
 # given in the settings. A level without bumps is fed over all of its top supply shapes, as its pins are.
-# The platform gives M8 and M9 no resistance, so they take the extraction rules' figures.
+# The platform gives M8 and M9 no resistance, so they take the sheet resistance of M7 (0.401 ohm a square),
+# as the sign-off command's drop analysis does.
 proc report_ir_drop {stage} {
   set reports $::build_dir/reports
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
+  foreach layer {M8 M9} {
     if {[[$tech findLayer $layer] getResistance] == 0.0} {
-      set_layer_rc -layer $layer -resistance $resistance
+      [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
     }
   }
   foreach inst [$block getInsts] {
