@@ -22,16 +22,20 @@ slice timing      ``xeng_slice_SS.lib``, ``_TT.lib``,          built (routed)
                   ``_FF.lib``, one session per corner
 routed database,  ``final.odb``, ``final.def``, ``final.v``,   built
 netlist, SPEF     ``final.spef``
-GDS               ``final.gds``                                built; the top's
-                                                               places its turned
-                                                               slices wrongly
+GDS               ``final.gds``                                built
+ECO revision      ``eco709.odb``, ``eco709.def``,              built
+                  ``eco709.v``, ``eco709.spef``,
+                  ``eco709.gds``; the slice's views in
+                  ``build/xeng_slice/views_eco709/``
 pin orders        ``pin_order.txt`` (``make pin-order``)       built
 ================  ===========================================  ==============
 
 The slice's timing views are written from an SDC without
 ``set_driving_cell``, because the timing model would otherwise count the
 driver into every arc. They come from the routed slice with extracted
-parasitics.
+parasitics. The ECO revision (``make eco-revision``) keeps the base
+revision's ports, pins, outline and clock tree, so its views replace the
+base revision's one for one.
 
 Clocks and resets
 -----------------

@@ -28,24 +28,24 @@ clear in each domain that uses it, so both its assertion and its release
 take effect three to four cycles after the pin changes (five in a slice). All flip-flops use the
 synchronized reset as a synchronous input.
 
-============  ==================  ===============================================
-reset         minimum low time    what a reset of this domain alone does
-============  ==================  ===============================================
-``rst_n``     16 ``clk`` cycles   clears the core: stream buffers, the four
-                                  slices (input banks, tile, sub-band state,
-                                  visibility FIFO, band powers, ring valid
-                                  bits), the visibility merge, the
-                                  dedispersion engine (which then zeroes its
-                                  two memories), the freeze and the trigger
-                                  record. Configuration registers keep their
-                                  values. A register request is held
-                                  unanswered until the core is out of reset.
-``reg_rst_n`` 16 ``reg_clk``      clears the register port on both sides of
-              cycles              the crossing and all configuration
-                                  registers (reset values in the register
-                                  map). The core data path, the rings and the
-                                  trigger state are not affected.
-============  ==================  ===============================================
+=============  ==================  ===============================================
+reset          minimum low time    what a reset of this domain alone does
+=============  ==================  ===============================================
+``rst_n``      16 ``clk`` cycles   clears the core: stream buffers, the four
+                                   slices (input banks, tile, sub-band state,
+                                   visibility FIFO, band powers, ring valid
+                                   bits), the visibility merge, the
+                                   dedispersion engine (which then zeroes its
+                                   two memories), the freeze and the trigger
+                                   record. Configuration registers keep their
+                                   values. A register request is held
+                                   unanswered until the core is out of reset.
+``reg_rst_n``  16 ``reg_clk``      clears the register port on both sides of
+               cycles              the crossing and all configuration
+                                   registers (reset values in the register
+                                   map). The core data path, the rings and the
+                                   trigger state are not affected.
+=============  ==================  ===============================================
 
 The minimum lengths cover the input synchronizer (three cycles), the reset
 register stages from the top into each slice (four cycles) and a margin, so
@@ -60,30 +60,30 @@ ignored. No port accepts a transfer while the logic behind it is in reset.
 Ports of ``xeng_top``
 ---------------------
 
-==============================  =========  =====  =======================================
-port                            direction  clock  description
-==============================  =========  =====  =======================================
-``smp0_valid`` .. ``smp3_valid``  in       clk    sample stream k has a beat
-``smp0_ready`` .. ``smp3_ready``  out      clk    sample stream k takes the beat
-``smpK_data[63:0]``             in         clk    header or data beat
-``smpK_header``                 in         clk    1 marks a header beat
-``vis_valid``                   out        clk    visibility word available
-``vis_ready``                   in         clk    the receiver takes the word
-``vis_data[63:0]``              out        clk    header or data word
-``vis_slice[1:0]``              out        clk    slice that produced the word
-``vis_last``                    out        clk    last word of a sub-band frame
-``trig_out``                    out        clk    1 while the rings are frozen
-``reg_req``                     in         reg    register request (four-phase)
-``reg_we``                      in         reg    1 write, 0 read
-``reg_addr[15:0]``              in         reg    word address
-``reg_wdata[31:0]``             in         reg    write data
-``reg_ack``                     out        reg    acknowledge (four-phase)
-``reg_rdata[31:0]``             out        reg    read data, valid while ``reg_ack`` is 1
-``scan_en``                     in         --     scan shift enable, 0 in function
-``test_mode``                   in         --     1 in scan test, 0 in function
-``scan_in[19:0]``               in         --     scan chain inputs
-``scan_out[19:0]``              out        --     scan chain outputs
-==============================  =========  =====  =======================================
+================================  =========  =====  =======================================
+port                              direction  clock  description
+================================  =========  =====  =======================================
+``smp0_valid`` .. ``smp3_valid``  in         clk    sample stream k has a beat
+``smp0_ready`` .. ``smp3_ready``  out        clk    sample stream k takes the beat
+``smpK_data[63:0]``               in         clk    header or data beat
+``smpK_header``                   in         clk    1 marks a header beat
+``vis_valid``                     out        clk    visibility word available
+``vis_ready``                     in         clk    the receiver takes the word
+``vis_data[63:0]``                out        clk    header or data word
+``vis_slice[1:0]``                out        clk    slice that produced the word
+``vis_last``                      out        clk    last word of a sub-band frame
+``trig_out``                      out        clk    1 while the rings are frozen
+``reg_req``                       in         reg    register request (four-phase)
+``reg_we``                        in         reg    1 write, 0 read
+``reg_addr[15:0]``                in         reg    word address
+``reg_wdata[31:0]``               in         reg    write data
+``reg_ack``                       out        reg    acknowledge (four-phase)
+``reg_rdata[31:0]``               out        reg    read data, valid while ``reg_ack`` is 1
+``scan_en``                       in         --     scan shift enable, 0 in function
+``test_mode``                     in         --     1 in scan test, 0 in function
+``scan_in[19:0]``                 in         --     scan chain inputs
+``scan_out[19:0]``                out        --     scan chain outputs
+================================  =========  =====  =======================================
 
 Sample stream k feeds slice k. Chains 4k to 4k+3 run through slice k and
 chains 16 to 19 through the logic of the top.
@@ -314,37 +314,37 @@ Ports of ``xeng_slice``
 Every port is registered inside the slice, inputs at entry and outputs at
 their drivers. All are on ``clk``.
 
-==============================  =========  ============================================
-port                            direction  description
-==============================  =========  ============================================
-``clk``, ``rst_n``              in         clock; reset, synchronous, active low
-``smp_valid``, ``smp_ready``    in, out    sample stream, as at the top
-``smp_data[63:0]``, ``smp_header``  in     beat
-``vis_valid``, ``vis_ready``    out, in    visibility stream of this slice
-``vis_data[63:0]``, ``vis_last``  out      frame words, as at the top
-``pwr_valid``, ``pwr_ready``    out, in    band power stream, one band a beat
-``pwr_data[7:0]``               out        band power, requantized
-``pwr_band[5:0]``               out        band within the slice
-``pwr_dump[15:0]``              out        dump number of the power
-``pwr_empty``                   out        the band got no block in that dump
-``freeze``                      in         1 stops ring writes
-``ring_rd_req``                 in         one-cycle request to read a ring word
-``ring_rd_addr[10:0]``          in         ring word, held with the request
-``ring_rd_ack``                 out        one-cycle answer with the data
-``ring_rd_data[127:0]``         out        ring word, valid with ``ring_rd_ack``
-``cfg_slice_id[1:0]``           in         static: the slice's number
-``cfg_ring_shift[4:0]``         in         RSHIFT
-``cfg_power_shift[4:0]``        in         PSHIFT
-``cfg_rearm``                   in         one-cycle re-arm pulse
-``status_ring_dump[15:0]``      out        newest dump that every sub-band has
-                                           written to the ring
-``status_ring_valid``           out        1 once every sub-band has written
-``status_overrun``              out        sticky: a power snapshot was dropped
-``status_late``                 out        sticky: a frame left late
-``status_framing``              out        sticky: a framing error
-``scan_en``, ``test_mode``      in         test
-``scan_in[3:0]``, ``scan_out[3:0]``  in, out  four scan chains
-==============================  =========  ============================================
+====================================  =========  ============================================
+port                                  direction  description
+====================================  =========  ============================================
+``clk``, ``rst_n``                    in         clock; reset, synchronous, active low
+``smp_valid``, ``smp_ready``          in, out    sample stream, as at the top
+``smp_data[63:0]``, ``smp_header``    in         beat
+``vis_valid``, ``vis_ready``          out, in    visibility stream of this slice
+``vis_data[63:0]``, ``vis_last``      out        frame words, as at the top
+``pwr_valid``, ``pwr_ready``          out, in    band power stream, one band a beat
+``pwr_data[7:0]``                     out        band power, requantized
+``pwr_band[5:0]``                     out        band within the slice
+``pwr_dump[15:0]``                    out        dump number of the power
+``pwr_empty``                         out        the band got no block in that dump
+``freeze``                            in         1 stops ring writes
+``ring_rd_req``                       in         one-cycle request to read a ring word
+``ring_rd_addr[10:0]``                in         ring word, held with the request
+``ring_rd_ack``                       out        one-cycle answer with the data
+``ring_rd_data[127:0]``               out        ring word, valid with ``ring_rd_ack``
+``cfg_slice_id[1:0]``                 in         static: the slice's number
+``cfg_ring_shift[4:0]``               in         RSHIFT
+``cfg_power_shift[4:0]``              in         PSHIFT
+``cfg_rearm``                         in         one-cycle re-arm pulse
+``status_ring_dump[15:0]``            out        newest dump that every sub-band has
+                                                 written to the ring
+``status_ring_valid``                 out        1 once every sub-band has written
+``status_overrun``                    out        sticky: a power snapshot was dropped
+``status_late``                       out        sticky: a frame left late
+``status_framing``                    out        sticky: a framing error
+``scan_en``, ``test_mode``            in         test
+``scan_in[3:0]``, ``scan_out[3:0]``   in, out    four scan chains
+====================================  =========  ============================================
 
 Band power stream: at every new dump, all 64 bands of the dump that ends are
 sent as 64 beats, band 0 first. A band's power is the sum of the 16

@@ -38,3 +38,22 @@ at the top 28 of 30 and 19 of 20 drawn in control logic, with the same
 three survivors, and at the slice four survivors (input bank memory enable,
 accumulator memory select, snapshot busy count, accumulator command
 enable) within the bars. The slice's survivors have no better test yet.
+
+Trial 3
+-------
+
+Run ``ci-trial-3`` ran ``.ci/run`` with an empty HOME in a clean clone at
+commit b5cd556 and passed 20 of 20 in 19 minutes. The equivalence step now
+proves the routed netlists (``final_proof.v``), in which the proof's
+netlist writer takes the tree's 31 copies of the snapshot clock gate back
+onto their gate::
+
+    gate copies: 31 taken back onto their gates
+    Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 14
+    gate copies: 0 taken back onto their gates
+    Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 6
+
+``check-fail-gate-copies`` moved one copy's enable onto the test enable's
+net and the writer refused it. The static drop check (``checks-ir``) came
+after this trial and has not yet run in the landing checks from a clean
+clone.
