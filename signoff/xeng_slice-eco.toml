@@ -15,11 +15,15 @@ vars = { CLK_PERIOD = "709" }
 name = "shift"
 sdc = ["flow/constraints/xeng_slice_shift.sdc"]
 
-# The ECO revision runs clk at 709 ps.
+# The ECO revision runs clk at 709 ps. The bench takes the first of its
+# period arguments, so the workload runs at that clock too.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
 period_ns = 0.709
+
+[power]
+workload = "test=workload +period_ns=0.709"
 
 # Slice ports are registered on both sides of the boundary, so each side
 # gets half of the period.

@@ -15,11 +15,15 @@ vars = { CLK_PERIOD = "709" }
 name = "shift"
 sdc = ["flow/constraints/xeng_top_shift.sdc"]
 
-# The ECO revision runs clk at 709 ps.
+# The ECO revision runs clk at 709 ps. The bench takes the first of its
+# period arguments, so the workload runs at that clock too.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
 period_ns = 0.709
+
+[power]
+workload = "test=workload +period_ns=0.709"
 
 # Scan pins are timed in function too, on the clock of their chain.
 [[timing.port]]
