@@ -54,6 +54,11 @@ onto their gate::
     Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 6
 
 ``check-fail-gate-copies`` moved one copy's enable onto the test enable's
-net and the writer refused it. The static drop check (``checks-ir``) came
-after this trial and has not yet run in the landing checks from a clean
-clone.
+net and the writer refused it.
+
+Run ``ci-trial-4`` at commit 4ed7ecf added the static drop check and passed
+21 of 21 in 19 minutes::
+
+    PASS xeng_slice static drop on VSS: 0.25% (at most 0.5%)
+    PASS xeng_top static drop on VDD: 1.22% (at most 2.0%)
+    PASS xeng_top static drop on VSS: 1.69% (at most 2.0%)

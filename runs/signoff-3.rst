@@ -51,13 +51,19 @@ synthesized cells            17,720              --
   the 50 um bump sites, it reads 1.22% and 1.69%. That check
   (``make checks-ir``) now stands in, and the row is listed as a tool fault.
 - ``drc``: 14 markers of ``M4.S.2 : Min. horizontal spacing between M4 :
-  40nm`` at 7 places. At each, a top-level VIA45 has its M4 pad 39 nm
-  outside the end of a slice's M4 pin stub of another net::
+  40nm`` at 7 places. All lie inside the slices, at one place of the master
+  (slice coordinates x = 40.08 um, y = 8.0 to 19.5 um; five in ``u_slice0``,
+  one each in ``u_slice2`` and ``u_slice3``): a VIA45 of the slice's own
+  routing has its M4 pad 39 nm beyond the end of a 0.504 um M4 pin of the
+  accumulator's first memory (``u_store.u_accum.g_mem[0]``, whose pins face
+  west at x = 40.03 um)::
 
-      (207.93, 21.654) 40/0 xeng_slice (207.408,21.648;207.912,21.672)
-      (207.93, 21.654) 40/0 VIA_VIA45 (207.951,21.636;207.997,21.66)
+      (207.93, 21.654) xeng_slice xeng_slice (207.408,21.648;207.912,21.672)
+      (207.93, 21.654) xeng_slice/VIA_VIA45 VIA_VIA45 (207.951,21.636;207.997,21.66)
 
-  The router's check passed them. No fix has been made, and the row is
+  The slice's router passed them, and the slice's own DRC run, which runs
+  the deck on a sample of windows, did not draw that place. No fix has been
+  made; both the top's row and a project row for the slice master are
   listed in signoff/pending.
 - Setup: sign-off reads 26 ps less than the flow. The five worst paths run
   from ``u_slice3`` to the visibility and power links of stream 3, over
