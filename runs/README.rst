@@ -10,31 +10,34 @@ layout, and hold is given at the fast corner. Area is standard cells and taps. O
 router's estimate of tracks short after placement. Every run used the SRAMs'
 typical-only views with a 10% derate, so its timing is an estimate.
 
-===============  =========  =========  =======  ========  =======  ========  ========  =====  ========
-run              stage      WNS ps     TNS ps   WNS 709   TNS 709  hold      overflow  DRC    area um2
-===============  =========  =========  =======  ========  =======  ========  ========  =====  ========
-slice-synth-1    synthesis  --         --       --        --       --        --        --     7,676
-slice-place-1    placement  -18.2      --       -44.2     --       not run   --        --     --
-slice-place-2    placement  0          0        +16.6     0        not run   --        --     --
-slice-place-3    placement  +11.7      0        -14.3     --       not run   --        --     --
-slice-place-4    placement  0          0        0         0        not run   6         --     9,222
-top-synth-1      synthesis  --         --       --        --       --        --        --     3,313
-top-place-1      placement  -909       -45,942  --        --       not run   6,247     --     --
-top-place-3      placement  -192       -7,111   --        --       not run   6,320     --     --
-top-place-8      placement  -125       -3,155   --        --       not run   8,034     --     --
-top-place-9      placement  -134       -6,536   --        --       not run   2,274     --     --
-top-place-10     placement  -48        -831     --        --       not run   2,086     --     --
-top-place-11     placement  -7.7       -41      -33.7     -813     not run   4,807     --     4,672
-top-synth-2      synthesis  --         --       --        --       --        --        --     3,117
-top-place-12     placement  0          0        -6.6      -35      not run   2,571     --     4,371
-slice-route-1    routed     0 (+33.9)  0        0 (+9.7)  0        +7.0 FF   0         0      9,836
-top-route-1      routed     0 (+5.9)   0        -20.1     -154     +2.7 FF   0         0      5,164
-ci-trial         landing    --         --       --        --       --        --        --     --
-signoff-1 slice  sign-off   +35.7      0        --        --       +6.1 FF   --        0      9,661
-signoff-2 slice  sign-off   +35.7      0        --        --       +6.1 FF   --        0      9,661
-signoff-3 slice  sign-off   +35.7      0        --        --       +6.1 FF   --        0      9,661
-signoff-3 top    sign-off   +14.8      0        --        --       +10.6 FF  --        14     4,783
-===============  =========  =========  =======  ========  =======  ========  ========  =====  ========
+===================  =========  =========  =======  =========  =======  ========  ========  ===  ========
+run                  stage      WNS ps     TNS ps   WNS 709    TNS 709  hold      overflow  DRC  area um2
+===================  =========  =========  =======  =========  =======  ========  ========  ===  ========
+slice-synth-1        synthesis  --         --       --         --       --        --        --   7,676
+slice-place-1        placement  -18.2      --       -44.2      --       not run   --        --   --
+slice-place-2        placement  0          0        +16.6      0        not run   --        --   --
+slice-place-3        placement  +11.7      0        -14.3      --       not run   --        --   --
+slice-place-4        placement  0          0        0          0        not run   6         --   9,222
+top-synth-1          synthesis  --         --       --         --       --        --        --   3,313
+top-place-1          placement  -909       -45,942  --         --       not run   6,247     --   --
+top-place-3          placement  -192       -7,111   --         --       not run   6,320     --   --
+top-place-8          placement  -125       -3,155   --         --       not run   8,034     --   --
+top-place-9          placement  -134       -6,536   --         --       not run   2,274     --   --
+top-place-10         placement  -48        -831     --         --       not run   2,086     --   --
+top-place-11         placement  -7.7       -41      -33.7      -813     not run   4,807     --   4,672
+top-synth-2          synthesis  --         --       --         --       --        --        --   3,117
+top-place-12         placement  0          0        -6.6       -35      not run   2,571     --   4,371
+slice-route-1        routed     0 (+33.9)  0        0 (+9.7)   0        +7.0 FF   0         0    9,836
+top-route-1          routed     0 (+5.9)   0        -20.1      -154     +2.7 FF   0         0    5,164
+ci-trial             landing    --         --       --         --       --        --        --   --
+signoff-1 slice      sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+signoff-2 slice      sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+signoff-3 slice      sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+signoff-3 top        sign-off   +14.8      0        --         --       +10.6 FF  --        14   4,783
+top-route-2          routed     0 (+41.1)  0        0 (+15.1)  0        +10.7 FF  0         0    --
+signoff-4 slice-eco  sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
+signoff-4 top-eco    sign-off   --         --       -5.9       -5.9     +9.3 FF   --        14   --
+===================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
 
@@ -47,3 +50,4 @@ Records:
 - ``ci-trial.rst``: the landing checks from a clean clone
 - ``signoff-3.rst``: both levels rebuilt and signed off whole in a clean clone
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
+- ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone

@@ -7,7 +7,9 @@ sign-off command whole on each level with ``-j 6 --record``, the slice
 first (23 minutes), then the top (64 minutes). The clone had no copy of the
 locked limits beside it, so the lock check printed N/A. It was the first
 whole run of the top with the GDS merge given absolute LEF paths and with
-the timing repair on the extracted wires after detailed routing.
+the timing repair on the extracted wires after detailed routing. The
+flow's own routed figures of that build are listed as ``top-route-2`` in
+the table of runs.
 
 Slice
 -----

@@ -9,39 +9,73 @@ are hardened once and placed four times under an L-shaped top (`xeng_top`,
 two SRAMs). The base revision is timed at 735 ps (1.36 GHz) and the ECO
 revision at 709 ps (1.41 GHz).
 
-![Routed top level: four slices, the top logic in the south-west slot and the PHY notch in the north-east](doc/images/xeng_top_routed.png)
+![Routed top level of the ECO revision (run signoff-4): four slices, the top logic in the south-west slot and the PHY notch in the north-east](doc/images/xeng_top_routed.png)
 
 ## Status
 
-The slice is signed off: the sign-off command gave `SIGNOFF PASS
-xeng_slice` (26 checks) on a clean clone at the frozen commit 34392a5 (run
-`signoff-2`), as it had at 793e4b9 (run `signoff-1`). The top is not signed off: its first whole run failed
-structure, gate-level simulation, crossings and LVS. The first three were
-mended in the configuration and the RTL and pass when run alone on the same
-layout. LVS still fails, because the GDS merge places the two turned slices
-by their origin. The rest of that run, and the ECO revision at 709 ps,
-where the top misses by 20.1 ps, are open. The RTL is frozen at commit
-34392a5.
+The slice gives SIGNOFF PASS in both revisions, with one known DRC fault
+that its sampled DRC missed (below). The top is not signed off in either
+revision: the sign-off command's drop check and DRC fail there, and the ECO
+revision misses setup by 5.9 ps.
 
-Figures come from a clean clone at commit 793e4b9 (runs `slice-route-1`,
-`top-route-1`, `signoff-1` and `ci-trial` in [runs/](runs/)), unless the
-run column names another. Timing through the memories rests on their typical-only
-views with a 10% derate, so it is an estimate.
+- Slice, base revision: `SIGNOFF PASS xeng_slice` (26 checks), runs
+  `signoff-1` to `signoff-3`.
+- Slice, ECO revision: `SIGNOFF PASS xeng_slice-eco` (27 checks, the
+  frozen check included), run `signoff-4`.
+- Top, base revision: every check passes but `ir` and `drc` (run
+  `signoff-3`). ECO revision: the same two, and setup at 709 ps misses by
+  5.9 ps on one endpoint from `u_slice3`; the 26 other checks pass, frozen
+  and levels included (run `signoff-4`).
+- The top's drop check loads each slice's 132.9 mW at one node in its
+  centre and reads 2.62%, against the 2.0% limit. This is listed as a fault
+  of the command (`tool:` in [signoff/pending](signoff/pending)), and
+  `make checks-ir` stands in: the flow's own analysis, which spreads each
+  slice's current over its supply pins and feeds the grid at the 50 um bump
+  sites, reads 1.22% on VDD and 1.69% on VSS.
+- DRC at the top finds 14 markers of the M4 end-to-end spacing rule inside
+  the slices: a via of the slice's own routing lands 39 nm beyond the end of
+  a pin of the accumulator's first memory. The slice's router passed them
+  and the slice's own DRC, which runs on a sample of windows, missed them,
+  so the slice's pass stands with this known fault
+  (`drc-slice-m4-end-to-end` in the pending list). It is not fixed yet.
+- The ECO revision is one scripted round on each level's routed database.
+  It reads sign-off's own extraction of the base layout, resizes cells only
+  (23 in the slice, 140 at the top, 0.04% and 0.31% of the instances) and
+  keeps ports, pins, outline and clock tree.
+- Six mutants survive the bench (four in the slice's draw, two in the
+  top's); the test plan argues for each that it shows nothing at the ports
+  within the interface's rules. A re-arm in the cycle after a freeze drops
+  that crossing's record, which the interface now states.
+- The RTL is frozen at commit 34392a5. The landing checks (`make ci`)
+  passed 21 of 21 from a clean clone at commit 4ed7ecf in 19 minutes (run
+  `ci-trial-4`).
+
+Figures come from clean clones: `signoff-3` at commit ee3475f for the base
+revision's sign-off, and `signoff-4` at commit 4684586 for the ECO revision
+(its layouts were built at bb1d300, whose flow is the same), with the
+flow's own logs of those builds. The base layout is the same in both
+builds. Timing through the memories rests on their typical-only views
+with a 10% derate, so it is an estimate.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
-| setup at 735 ps, SS, 5% OCV | >= 0 | +33.9 ps | +5.9 ps | slice-route-1, top-route-1 |
-| setup at 709 ps (ECO clock) | >= 0 | +9.7 ps | -20.1 ps | slice-route-1, top-route-1 |
-| hold at SS / FF | >= 0 | +16.1 / +7.0 ps | +14.8 / +2.7 ps | slice-route-1, top-route-1 |
-| SLVT share of cells | <= 28% | 9.4% | 9.8% | slice-route-1, top-route-1 |
-| slice starting utilization | 62% | 62.2% | -- | slice-route-1, top-route-1 |
-| channels between slices | <= 12 um | -- | 11.88 to 11.90 um | slice-route-1, top-route-1 |
-| router violations, unrouted nets | 0 | 0, 0 | 0, 0 | slice-route-1, top-route-1 |
-| static IR drop | 0.5% slice, 2.0% top | 0.203% | not read yet | signoff-1 |
+| setup at 735 ps, SS, 5% OCV (sign-off) | >= 0 | +35.7 ps | +14.8 ps | signoff-3 |
+| hold at FF (sign-off) | >= 0 | +6.1 ps | +10.6 ps | signoff-3 |
+| setup at 709 ps, ECO revision (sign-off) | >= 0 | +20.2 ps | -5.9 ps (1 endpoint, listed) | signoff-4 |
+| hold at FF, ECO revision (sign-off) | >= 0 | +6.1 ps | +9.3 ps | signoff-4 |
+| instances touched by the ECO round | <= 3% | 23 resized (0.04%) | 140 resized, 23 of them moved (0.31%) | signoff-4 |
+| static IR drop, sign-off | 0.5% slice, 2.0% top | 0.203% (0.207% ECO) | 2.62% (2.67% ECO), tool fault, listed | signoff-3, signoff-4 |
+| static IR drop, flow's own check (top fed at bump sites) | 0.5% slice, 2.0% top | 0.25% | 1.69% | signoff-4 |
+| DRC markers beyond a stock block | 0 | 0 in its sampled windows | 14, inside the slices (listed) | signoff-3 |
+| router violations, unrouted nets | 0 | 0, 0 | 0, 0 | signoff-3 |
+| power, workload at TT | -- | 132.9 mW (135.7 mW ECO) | 562.1 mW (574.1 mW ECO) | signoff-3, signoff-4 |
+| SLVT share of routed cells | <= 28% | 9.4% (9.5% ECO) | 10.5% | signoff-4 |
+| flat timing at 709 ps, flow's parasitics | >= 0 | -- | +12.2 ps setup, +7.0 ps hold | signoff-4 |
+| channels between slices | <= 12 um | -- | 11.88 to 11.90 um | top-route-1 |
 | cycles per block x tile columns | <= 6144 | 768 x 8 = 6144 | -- | testbench workload |
-| coverage, lines / branches | >= 90% | 100% / 99.3% | 100% / 99.0% | ci-trial |
-| mutants caught, all / control | 85% / 70% | 90% / 95% | 93% / 95% | ci-trial |
-| synthesized cells (planned) | 58,000 / 28,000 | 45,806 | 17,726 | top-synth-2 |
+| coverage, lines / branches | >= 90% | 100% / 99.3% | 100% / 99.0% | signoff-4 |
+| mutants caught, all / control | 85% / 70% | 90% / 95% | 97% / 95% | signoff-4 |
+| synthesized cells (planned) | 58,000 / 28,000 | 45,806 | 17,720 | signoff-3 |
 
 What is open stands in [signoff/pending](signoff/pending), each row with its
 figure and cause.
@@ -56,21 +90,22 @@ the tools, their versions and which one runs each step. Results go to
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks (below), ending with `N passed, N failed` |
-| `make signoff` | every level to GDS with its ECO stage, the sign-off command at each level, then the project's own checks |
+| `make signoff` | every level to GDS with both revisions, the sign-off command on all four configurations, then the project's own checks (`SIGNOFF_ARGS="--record -j 6"` passes options) |
 | `make synth` | synthesis of both levels |
 | `make final-slice gds-slice views-slice` | the slice from floorplan to routed database, GDS and timing views |
 | `make final-top gds-top` | the same for the top |
-| `make equiv` | equivalence of the last netlists with the RTL |
+| `make eco-revision` | the ECO round at 709 ps on both routed databases, with GDS and the slice's views |
+| `make equiv` | equivalence of the last netlists with the RTL (`EQUIV_NETLIST_<level>=build/<level>/final_proof.v` for the routed ones) |
 | `make early` | the sign-off command's constraint and tap checks on the placed layouts |
-| `make checks checks-slack checks-route` | utilization, channels, floorplan and scan targets, stage slack and routing |
+| `make checks checks-slack checks-route checks-ir` | utilization, channels, floorplan and scan targets, stage slack, routing and static drop |
 | `make checks-fail` | each of those checks on its bad input in tests/cases |
-| `make xcheck assertions scan-shift flat-timing` | four-state reset check, trigger latency assertions, scan shift through every chain, flat timing across the levels |
+| `make xcheck assertions scan-shift flat-timing flat-timing-eco` | four-state reset check, trigger latency assertions, scan shift through every chain, flat timing across the levels in both revisions |
 | `make pin-order` | the pin list of each level for the hand-off |
 
 `.ci/run` installs what it needs and runs `make ci`. The landing checks run
 the testbench, coverage and mutants at both levels beside the full-size
 flow through routing and GDS, then early sign-off, equivalence of the
-placed netlists and the project's own checks, each own check also on a bad
+routed netlists and the project's own checks, each own check also on a bad
 input.
 
 ## Documents
