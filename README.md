@@ -72,7 +72,7 @@ with a 10% derate, so it is an estimate.
 | SLVT share of routed cells | <= 28% | 9.4% (9.5% ECO) | 10.5% | signoff-4 |
 | flat timing at 709 ps, flow's parasitics | >= 0 | -- | +12.2 ps setup, +7.0 ps hold | signoff-4 |
 | channels between slices | <= 12 um | -- | 11.88 to 11.90 um | top-route-1 |
-| cycles per block x tile columns | <= 6144 | 768 x 8 = 6144 | -- | testbench workload |
+| cycles per block x tile columns | <= 6144 | 768 x 8 = 6144 | 6144 (goal check) | signoff-3 |
 | coverage, lines / branches | >= 90% | 100% / 99.3% | 100% / 99.0% | signoff-4 |
 | mutants caught, all / control | 85% / 70% | 90% / 95% | 97% / 95% | signoff-4 |
 | synthesized cells (planned) | 58,000 / 28,000 | 45,806 | 17,720 | signoff-3 |
