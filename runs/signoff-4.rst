@@ -6,7 +6,9 @@ commit bb1d300 (``make -k signoff-layouts THREADS=8``, 29 minutes, the
 ECO round's sign-off parasitics included), then ran the sign-off command
 whole on the ECO revision's configurations with ``-j 6 --record`` at commit
 4684586, whose flow is the same: the slice (24 minutes), then the top (58
-minutes). The project's own checks followed on the same build and passed.
+minutes). The project's own checks followed on the same build and passed, and the
+base revision's slice was signed off again at commit 09f5077 (23 minutes):
+``SIGNOFF PASS xeng_slice: 26 passed``, with the figures of ``signoff-3``.
 The base layout came out as in ``signoff-3``, figure for figure.
 
 The first start of the slice's run stopped at the power check, because the

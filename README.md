@@ -19,7 +19,7 @@ revision: the sign-off command's drop check and DRC fail there, and the ECO
 revision misses setup by 5.9 ps.
 
 - Slice, base revision: `SIGNOFF PASS xeng_slice` (26 checks), runs
-  `signoff-1` to `signoff-3`.
+  `signoff-1` to `signoff-4`.
 - Slice, ECO revision: `SIGNOFF PASS xeng_slice-eco` (27 checks, the
   frozen check included), run `signoff-4`.
 - Top, base revision: every check passes but `ir` and `drc` (run
