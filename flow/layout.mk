@@ -138,19 +138,27 @@ eco-top: $(TOP_DIR)/eco.odb
 
 # GDS
 # Cells stay instances of the kit's layouts. The memories have no layout in the kit and stay empty.
-$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(GDS_SCRIPT)
-	$(PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $< --out $@ \
+# $(call slice_gds,STAGE,LOG) and $(call top_gds,STAGE,SLICE_STAGE,SLICE_VIEWS_DIR,LOG)
+define slice_gds
+$(SLICE_DIR)/$(1).gds: $(SLICE_DIR)/$(1).def $(GDS_SCRIPT)
+	$$(PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $$< --out $$@ \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(foreach master,$(xeng_slice_MEMORIES),$(PLATFORM_DIR)/lef/$(master).lef) \
-	  --gds $(CELL_GDS) > $(SLICE_DIR)/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/gds.log; exit 1; }
-	@tail -3 $(SLICE_DIR)/gds.log
+	  --gds $(CELL_GDS) > $(SLICE_DIR)/$(2) 2>&1 || { tail -20 $(SLICE_DIR)/$(2); exit 1; }
+	@tail -3 $(SLICE_DIR)/$(2)
+endef
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_VIEWS)/xeng_slice.lef $(GDS_SCRIPT)
-	$(PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $< --out $@ \
+define top_gds
+$(TOP_DIR)/$(1).gds: $(TOP_DIR)/$(1).def $(SLICE_DIR)/$(2).gds $(3)/xeng_slice.lef $(GDS_SCRIPT)
+	$$(PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $$< --out $$@ \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	  $(foreach master,$(xeng_top_MEMORIES) $(xeng_slice_MEMORIES),$(PLATFORM_DIR)/lef/$(master).lef) $(SLICE_VIEWS)/xeng_slice.lef \
-	  --gds $(CELL_GDS) $(SLICE_DIR)/final.gds --blocks xeng_slice > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
-	@tail -3 $(TOP_DIR)/gds.log
+	  $(foreach master,$(xeng_top_MEMORIES) $(xeng_slice_MEMORIES),$(PLATFORM_DIR)/lef/$(master).lef) $(3)/xeng_slice.lef \
+	  --gds $(CELL_GDS) $(SLICE_DIR)/$(2).gds --blocks xeng_slice > $(TOP_DIR)/$(4) 2>&1 || { tail -20 $(TOP_DIR)/$(4); exit 1; }
+	@tail -3 $(TOP_DIR)/$(4)
+endef
+
+$(eval $(call slice_gds,final,gds.log))
+$(eval $(call top_gds,final,final,$(SLICE_VIEWS),gds.log))
 
 # ECO REVISION
 # The ECO revision's round (ECO_STAGE, at ECO_PERIOD) starts from each level's routed database of the
@@ -199,17 +207,7 @@ $(TOP_DIR)/$(ECO_STAGE).odb: $(TOP_DIR)/final.odb $(TOP_ECO_PARASITICS)/parasiti
 $(SLICE_DIR)/$(ECO_STAGE).def $(SLICE_DIR)/$(ECO_STAGE).v $(SLICE_DIR)/$(ECO_STAGE).spef: $(SLICE_DIR)/$(ECO_STAGE).odb ;
 $(TOP_DIR)/$(ECO_STAGE).def $(TOP_DIR)/$(ECO_STAGE).v $(TOP_DIR)/$(ECO_STAGE).spef: $(TOP_DIR)/$(ECO_STAGE).odb ;
 
-$(SLICE_DIR)/$(ECO_STAGE).gds: $(SLICE_DIR)/$(ECO_STAGE).def $(GDS_SCRIPT)
-	$(PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $< --out $@ \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	  $(foreach master,$(xeng_slice_MEMORIES),$(PLATFORM_DIR)/lef/$(master).lef) \
-	  --gds $(CELL_GDS) > $(SLICE_DIR)/gds_$(ECO_STAGE).log 2>&1 || { tail -20 $(SLICE_DIR)/gds_$(ECO_STAGE).log; exit 1; }
-	@tail -3 $(SLICE_DIR)/gds_$(ECO_STAGE).log
+$(eval $(call slice_gds,$(ECO_STAGE),gds_$(ECO_STAGE).log))
 
 # The top's database holds the base revision's slice abstract, whose pins and outline the round keeps.
-$(TOP_DIR)/$(ECO_STAGE).gds: $(TOP_DIR)/$(ECO_STAGE).def $(SLICE_DIR)/$(ECO_STAGE).gds $(SLICE_ECO_VIEWS)/xeng_slice.lef $(GDS_SCRIPT)
-	$(PYTHON) $(GDS_SCRIPT) --tech $(GDS_TECH) --def $< --out $@ \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	  $(foreach master,$(xeng_top_MEMORIES) $(xeng_slice_MEMORIES),$(PLATFORM_DIR)/lef/$(master).lef) $(SLICE_ECO_VIEWS)/xeng_slice.lef \
-	  --gds $(CELL_GDS) $(SLICE_DIR)/$(ECO_STAGE).gds --blocks xeng_slice > $(TOP_DIR)/gds_$(ECO_STAGE).log 2>&1 || { tail -20 $(TOP_DIR)/gds_$(ECO_STAGE).log; exit 1; }
-	@tail -3 $(TOP_DIR)/gds_$(ECO_STAGE).log
+$(eval $(call top_gds,$(ECO_STAGE),$(ECO_STAGE),$(SLICE_ECO_VIEWS),gds_$(ECO_STAGE).log))
