@@ -16,6 +16,8 @@ foreach corner $corners {
     read_spef -corner $corner $build_dir/final.spef
   }
 }
+
+# ROUND
 # The base revision's round writes eco.odb at 735 ps, and the ECO revision's writes eco709.odb at 709 ps
 # from the same routed database.
 set eco_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : [lindex $report_periods 0]}]
