@@ -62,3 +62,6 @@ Run ``ci-trial-4`` at commit 4ed7ecf added the static drop check and passed
     PASS xeng_slice static drop on VSS: 0.25% (at most 0.5%)
     PASS xeng_top static drop on VDD: 1.22% (at most 2.0%)
     PASS xeng_top static drop on VSS: 1.69% (at most 2.0%)
+
+Run ``ci-trial-5`` at commit 967d1e4, after the GDS rules became one make
+macro a level, passed 21 of 21 again in 17 minutes.

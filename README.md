@@ -47,8 +47,7 @@ revision misses setup by 5.9 ps.
   within the interface's rules. A re-arm in the cycle after a freeze drops
   that crossing's record, which the interface now states.
 - The RTL is frozen at commit 34392a5. The landing checks (`make ci`)
-  passed 21 of 21 from a clean clone at commit 4ed7ecf in 19 minutes (run
-  `ci-trial-4`).
+  passed 21 of 21 from a clean clone at commit 967d1e4 (run `ci-trial-5`).
 
 Figures come from clean clones: `signoff-3` at commit ee3475f for the base
 revision's sign-off, and `signoff-4` at commit 4684586 for the ECO revision
