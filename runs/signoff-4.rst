@@ -7,8 +7,10 @@ ECO round's sign-off parasitics included), then ran the sign-off command
 whole on the ECO revision's configurations with ``-j 6 --record`` at commit
 4684586, whose flow is the same: the slice (24 minutes), then the top (58
 minutes). The project's own checks followed on the same build and passed, and the
-base revision's slice was signed off again at commit 09f5077 (23 minutes):
-``SIGNOFF PASS xeng_slice: 26 passed``, with the figures of ``signoff-3``.
+base revision was signed off again at commit 09f5077, with the figures of
+``signoff-3``: ``SIGNOFF PASS xeng_slice: 26 passed`` (23 minutes) and
+``SIGNOFF OPEN xeng_top: 26 passed; open: ir, drc`` (56 minutes), the top's
+two misses now under their pending rows.
 The base layout came out as in ``signoff-3``, figure for figure.
 
 The first start of the slice's run stopped at the power check, because the

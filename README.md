@@ -22,8 +22,9 @@ revision misses setup by 5.9 ps.
   `signoff-1` to `signoff-4`.
 - Slice, ECO revision: `SIGNOFF PASS xeng_slice-eco` (27 checks, the
   frozen check included), run `signoff-4`.
-- Top, base revision: every check passes but `ir` and `drc` (run
-  `signoff-3`). ECO revision: the same two, and setup at 709 ps misses by
+- Top, base revision: `SIGNOFF OPEN xeng_top`, every check passes but
+  `ir` and `drc`, which stand in the pending list (runs `signoff-3` and
+  `signoff-4`). ECO revision: the same two, and setup at 709 ps misses by
   5.9 ps on one endpoint from `u_slice3`; the 26 other checks pass, frozen
   and levels included (run `signoff-4`).
 - The top's drop check loads each slice's 132.9 mW at one node in its
@@ -50,9 +51,9 @@ revision misses setup by 5.9 ps.
   passed 21 of 21 from a clean clone at commit 967d1e4 (run `ci-trial-5`).
 
 Figures come from clean clones: `signoff-3` at commit ee3475f for the base
-revision's sign-off, and `signoff-4` at commit 4684586 for the ECO revision
-(its layouts were built at bb1d300, whose flow is the same), with the
-flow's own logs of those builds. The base layout is the same in both
+revision's sign-off, and `signoff-4` for the ECO revision (commit 4684586)
+and the base revision again (commit 09f5077), on layouts built at bb1d300,
+whose flow is the same, with the flow's own logs of those builds. The base layout is the same in both
 builds. Timing through the memories rests on their typical-only views
 with a 10% derate, so it is an estimate.
 
