@@ -31,7 +31,7 @@ top_env = LEVEL=xeng_top BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(
 define run_stage
 	@mkdir -p $(dir $(3))
 	$(1) $(PNR) $(2) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
-	@grep -aE '^(core|utilization|tap check|timing|cells|channel|strip|notch|pin channel|note|warning|tree|clock|routing|eco)[ :]' $(3) || true
+	@grep -aE '^(core|utilization|tap check|timing|cells|channel|strip|notch|pin channel|note|warning|tree|clock|routing|eco|memory vias)[ :]' $(3) || true
 endef
 
 .PHONY: layout-slice layout-top floorplan-slice grid-slice place-slice views-slice picture-slice \
@@ -53,7 +53,7 @@ $(SLICE_DIR)/floorplan.odb: $(SLICE_NETLIST) $(LAYOUT_DIR)/floorplan_slice.tcl $
   $(call layout_hooks,floorplan)
 	$(call run_stage,$(slice_env),$(LAYOUT_DIR)/floorplan_slice.tcl,$(SLICE_DIR)/floorplan.log)
 
-$(SLICE_DIR)/grid.odb: $(SLICE_DIR)/floorplan.odb $(LAYOUT_DIR)/grid_slice.tcl $(slice_settings) \
+$(SLICE_DIR)/grid.odb: $(SLICE_DIR)/floorplan.odb $(LAYOUT_DIR)/grid_slice.tcl $(LAYOUT_DIR)/memory_vias.tcl $(slice_settings) \
   $(call layout_hooks,grid)
 	$(call run_stage,$(slice_env),$(LAYOUT_DIR)/grid_slice.tcl,$(SLICE_DIR)/grid.log)
 
@@ -83,7 +83,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(SLICE_VIEWS)/xeng_slice.lef $(SLICE_V
   $(LAYOUT_DIR)/floorplan_top.tcl $(top_settings) $(call layout_hooks,floorplan)
 	$(call run_stage,$(top_env),$(LAYOUT_DIR)/floorplan_top.tcl,$(TOP_DIR)/floorplan.log)
 
-$(TOP_DIR)/grid.odb: $(TOP_DIR)/floorplan.odb $(LAYOUT_DIR)/grid_top.tcl $(top_settings) $(call layout_hooks,grid)
+$(TOP_DIR)/grid.odb: $(TOP_DIR)/floorplan.odb $(LAYOUT_DIR)/grid_top.tcl $(LAYOUT_DIR)/memory_vias.tcl $(top_settings) $(call layout_hooks,grid)
 	$(call run_stage,$(top_env),$(LAYOUT_DIR)/grid_top.tcl,$(TOP_DIR)/grid.log)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/grid.odb $(TOP_SDC) $(LAYOUT_DIR)/place.tcl $(top_settings) \
