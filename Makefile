@@ -332,7 +332,7 @@ SIGNOFF_OWN ?= xcheck scan-shift flat-timing flat-timing-eco checks checks-slack
 SIGNOFF_CONFIGS = $(LEVELS) $(addsuffix -eco,$(LEVELS))
 SIGNOFF_STEPS = signoff-layouts $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN)
 signoff_kept = synth.v floorplan.odb grid.odb place.odb cts.odb groute.odb route.odb final.odb eco.odb final.gds \
-	$(ECO_STAGE).odb $(ECO_STAGE).gds
+	$(ECO_STAGE)_1.odb $(ECO_STAGE)_1.gds $(ECO_STAGE).odb $(ECO_STAGE).gds
 signoff_keep = $(foreach level,$(LEVELS),$(foreach file,$(signoff_kept),-o build/$(level)/$(file)))
 
 .PHONY: signoff signoff-layouts $(addprefix signoff-,$(SIGNOFF_CONFIGS))

@@ -165,7 +165,8 @@ $(eval $(call top_gds,final,final,$(SLICE_VIEWS),gds.log))
 # base revision, which stays as it is. The slice's round comes first, and the top's round times the slices
 # by the views of the slice's round.
 SLICE_ECO_VIEWS := $(SLICE_DIR)/views_$(ECO_STAGE)
-eco_env = CLK_PERIOD=$(ECO_PERIOD) ECO_STAGE=$(ECO_STAGE) CORNERS="$(ROUTE_CORNERS)"
+# $(call eco_env,STAGE,FROM) sets a round that writes STAGE from the routed database FROM.
+eco_env = CLK_PERIOD=$(ECO_PERIOD) ECO_STAGE=$(1) ECO_FROM=$(2) CORNERS="$(ROUTE_CORNERS)"
 
 .PHONY: eco-revision eco-revision-slice eco-revision-top
 
@@ -192,22 +193,40 @@ $(TOP_ECO_PARASITICS)/parasitics/SS.spef: $(TOP_DIR)/final.def $(TOP_DIR)/final.
 
 $(SLICE_DIR)/$(ECO_STAGE).odb: $(SLICE_DIR)/final.odb $(SLICE_ECO_PARASITICS)/parasitics/SS.spef $(SLICE_SDC) \
   $(LAYOUT_DIR)/eco.tcl $(slice_settings) $(call layout_hooks,eco)
-	$(call run_stage,$(slice_env) $(eco_env) ECO_PARASITICS=$(SLICE_ECO_PARASITICS)/parasitics,$(LAYOUT_DIR)/eco.tcl,$(SLICE_DIR)/$(ECO_STAGE).log)
+	$(call run_stage,$(slice_env) $(call eco_env,$(ECO_STAGE),final) ECO_PARASITICS=$(SLICE_ECO_PARASITICS)/parasitics,$(LAYOUT_DIR)/eco.tcl,$(SLICE_DIR)/$(ECO_STAGE).log)
 
 $(SLICE_ECO_VIEWS)/xeng_slice_%.lib: $(SLICE_DIR)/$(ECO_STAGE).odb $(SLICE_SDC) $(LAYOUT_DIR)/views.tcl $(slice_settings)
 	$(call run_stage,$(slice_env) CLK_PERIOD=$(ECO_PERIOD) VIEWS_DIR=$(SLICE_ECO_VIEWS) CORNER=$* STAGE=$(ECO_STAGE),$(LAYOUT_DIR)/views.tcl,$(SLICE_DIR)/views_$(ECO_STAGE)_$*.log)
 
 $(SLICE_ECO_VIEWS)/xeng_slice.lef: $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib
 
-$(TOP_DIR)/$(ECO_STAGE).odb: $(TOP_DIR)/final.odb $(TOP_ECO_PARASITICS)/parasitics/SS.spef \
-  $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib $(SLICE_ECO_VIEWS)/xeng_slice_FF.lib $(TOP_SDC) $(LAYOUT_DIR)/eco.tcl $(top_settings) \
-  $(call layout_hooks,eco)
-	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(eco_env) ECO_PARASITICS=$(TOP_ECO_PARASITICS)/parasitics,$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(ECO_STAGE).log)
+# The top takes two rounds. The first (TOP_ECO_FIRST) starts from the base revision's routed database and
+# reads sign-off's extraction of it. The second starts from the first round's layout and reads sign-off's
+# extraction of that, from a run of the ECO configuration's parasitics check on the first round's files.
+TOP_ECO_FIRST := $(ECO_STAGE)_1
+TOP_ECO_FIRST_PARASITICS := $(TOP_DIR)/eco_parasitics_1
+top_eco_inputs = $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib $(SLICE_ECO_VIEWS)/xeng_slice_FF.lib $(TOP_SDC) $(LAYOUT_DIR)/eco.tcl \
+  $(top_settings) $(call layout_hooks,eco)
+
+$(TOP_DIR)/$(TOP_ECO_FIRST).odb: $(TOP_DIR)/final.odb $(TOP_ECO_PARASITICS)/parasitics/SS.spef $(top_eco_inputs)
+	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(call eco_env,$(TOP_ECO_FIRST),final) ECO_PARASITICS=$(TOP_ECO_PARASITICS)/parasitics,$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(TOP_ECO_FIRST).log)
+
+$(TOP_ECO_FIRST_PARASITICS)/parasitics/SS.spef: $(TOP_DIR)/$(TOP_ECO_FIRST).def $(TOP_DIR)/$(TOP_ECO_FIRST).gds \
+  $(SLICE_DIR)/$(ECO_STAGE).gds $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib $(SLICE_ECO_VIEWS)/xeng_slice_TT.lib \
+  $(SLICE_ECO_VIEWS)/xeng_slice_FF.lib
+	$(SIGNOFF) run $(SIGNOFF_DIR)/xeng_top-eco.toml -D eco=$(TOP_ECO_FIRST) --only parasitics --out $(TOP_ECO_FIRST_PARASITICS) \
+	  > $(TOP_DIR)/eco_parasitics_1.log 2>&1 || { tail -20 $(TOP_DIR)/eco_parasitics_1.log; exit 1; }
+	@test -f $(TOP_ECO_FIRST_PARASITICS)/parasitics/FF.spef
+
+$(TOP_DIR)/$(ECO_STAGE).odb: $(TOP_DIR)/$(TOP_ECO_FIRST).odb $(TOP_ECO_FIRST_PARASITICS)/parasitics/SS.spef $(top_eco_inputs)
+	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(call eco_env,$(ECO_STAGE),$(TOP_ECO_FIRST)) ECO_PARASITICS=$(TOP_ECO_FIRST_PARASITICS)/parasitics,$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(ECO_STAGE).log)
 
 $(SLICE_DIR)/$(ECO_STAGE).def $(SLICE_DIR)/$(ECO_STAGE).v $(SLICE_DIR)/$(ECO_STAGE).spef: $(SLICE_DIR)/$(ECO_STAGE).odb ;
 $(TOP_DIR)/$(ECO_STAGE).def $(TOP_DIR)/$(ECO_STAGE).v $(TOP_DIR)/$(ECO_STAGE).spef: $(TOP_DIR)/$(ECO_STAGE).odb ;
+$(TOP_DIR)/$(TOP_ECO_FIRST).def $(TOP_DIR)/$(TOP_ECO_FIRST).v $(TOP_DIR)/$(TOP_ECO_FIRST).spef: $(TOP_DIR)/$(TOP_ECO_FIRST).odb ;
 
 $(eval $(call slice_gds,$(ECO_STAGE),gds_$(ECO_STAGE).log))
 
 # The top's database holds the base revision's slice abstract, whose pins and outline the round keeps.
 $(eval $(call top_gds,$(ECO_STAGE),$(ECO_STAGE),$(SLICE_ECO_VIEWS),gds_$(ECO_STAGE).log))
+$(eval $(call top_gds,$(TOP_ECO_FIRST),$(ECO_STAGE),$(SLICE_ECO_VIEWS),gds_$(TOP_ECO_FIRST).log))

@@ -1,10 +1,15 @@
 include = "signoff/xeng_top.limits.toml"
 design = "design.json"
 
+# The ECO revision's layout. The flow reads the parasitics of its first round's layout from a run with
+# -D eco=eco709_1 --only parasitics.
+[vars]
+eco = "eco709"
+
 [files]
 synth = "build/xeng_top/synth.v"
-def = "build/xeng_top/eco709.def"
-gds = "build/xeng_top/eco709.gds"
+def = "build/xeng_top/$eco.def"
+gds = "build/xeng_top/$eco.gds"
 
 [[mode]]
 name = "func"

@@ -1,25 +1,27 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-read_stage final
+# A round starts from the routed database ECO_FROM (default: final), and a later round from the one before.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
+read_stage $eco_from
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build_dir/reports
 set block [ord::get_db_block]
 
 # PARASITICS
-# With ECO_PARASITICS the round reads sign-off's extraction of the routed layout, one file a corner, since
-# that extraction reads long top-level nets up to 40 ps slower than the flow's own.
+# With ECO_PARASITICS the round reads sign-off's extraction of the layout that it starts from, one file a
+# corner, since that extraction reads long top-level nets up to 40 ps slower than the flow's own.
 foreach corner $corners {
   if {[info exists ::env(ECO_PARASITICS)]} {
     read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
   } else {
-    read_spef -corner $corner $build_dir/final.spef
+    read_spef -corner $corner $build_dir/$eco_from.spef
   }
 }
 
 # ROUND
-# The base revision's round writes eco.odb at 735 ps, and the ECO revision's writes eco709.odb at 709 ps
-# from the same routed database.
+# The base revision's round writes eco.odb at 735 ps from the routed database, and the ECO revision's
+# rounds at 709 ps end in eco709.odb. Each round takes the margins of the stage that it writes.
 set eco_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : [lindex $report_periods 0]}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 if {[info exists ${eco_stage}_setup_margin]} {

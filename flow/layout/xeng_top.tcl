@@ -109,11 +109,16 @@ set routed_hold_margin 5
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}  ;# each implant takes its own
 
 # ECO
-# The base revision's round mends misses only. The ECO revision's round at 709 ps repairs setup on
-# sign-off's extraction to the routed stage's margin, which leaves room for the nets that it routes again.
+# The base revision's round mends misses only. The ECO revision takes two rounds at 709 ps. The first
+# (eco709_1) repairs setup on sign-off's extraction of the base layout to the routed stage's margin, which
+# leaves room for the nets that it routes again; sign-off read those nets up to 15 ps slower than the
+# round did. The second repairs on sign-off's extraction of the first round's layout, where every net is
+# read as sign-off reads it, to a smaller margin, so that it routes few nets again.
 set eco_setup_margin 0
 set eco_hold_margin 0
-set eco709_setup_margin 40
+set eco709_1_setup_margin 40
+set eco709_1_hold_margin 0
+set eco709_setup_margin 15
 set eco709_hold_margin 0
 set eco_max_move 10                     ;# um
 
