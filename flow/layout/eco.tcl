@@ -18,6 +18,7 @@ foreach corner $corners {
     read_spef -corner $corner $build_dir/$eco_from.spef
   }
 }
+refresh_port_budgets
 
 # ROUND
 # The base revision's round writes eco.odb at 735 ps from the routed database, and the ECO revision's
@@ -137,6 +138,7 @@ write_spef $build_dir/$eco_stage.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/$eco_stage.spef
 }
+refresh_port_budgets
 
 # REPORTS
 report_route_violations $reports/${eco_stage}_drc.rpt

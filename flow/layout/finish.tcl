@@ -44,6 +44,7 @@ write_spef $build_dir/final.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/final.spef
 }
+refresh_port_budgets
 
 # REPORTS
 report_stage final

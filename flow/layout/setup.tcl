@@ -78,6 +78,16 @@ proc read_constraints {} {
   return 1
 }
 
+# Port budgets count from the tree's mean arrival (at_mean_arrival in the constraints), which the timer
+# reads with the parasitics loaded at the time. Read when a stage opens, before any parasitics, they would
+# hold the reference register of a tree without wires, and sign-off picks its own on the extracted
+# layout. After a tree exists, the constraints are read again whenever the parasitics change.
+proc refresh_port_budgets {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built && $::env(SDC_FILE) ne "" && [file exists $::env(SDC_FILE)]} {
+    read_sdc $::env(SDC_FILE)
+  }
+}
+
 # Slew, load and fanout repair over every net. The test controls are held by case analysis in both
 # modes, so the timer gives their nets no slew, but sign-off still checks their limits. They are
 # repaired with the case analysis lifted, and the constraints are read again after.
