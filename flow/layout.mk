@@ -53,7 +53,7 @@ $(SLICE_DIR)/floorplan.odb: $(SLICE_NETLIST) $(LAYOUT_DIR)/floorplan_slice.tcl $
   $(call layout_hooks,floorplan)
 	$(call run_stage,$(slice_env),$(LAYOUT_DIR)/floorplan_slice.tcl,$(SLICE_DIR)/floorplan.log)
 
-$(SLICE_DIR)/grid.odb: $(SLICE_DIR)/floorplan.odb $(LAYOUT_DIR)/grid_slice.tcl $(LAYOUT_DIR)/memory_vias.tcl $(slice_settings) \
+$(SLICE_DIR)/grid.odb: $(SLICE_DIR)/floorplan.odb $(LAYOUT_DIR)/grid_slice.tcl $(slice_settings) \
   $(call layout_hooks,grid)
 	$(call run_stage,$(slice_env),$(LAYOUT_DIR)/grid_slice.tcl,$(SLICE_DIR)/grid.log)
 
@@ -83,7 +83,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(SLICE_VIEWS)/xeng_slice.lef $(SLICE_V
   $(LAYOUT_DIR)/floorplan_top.tcl $(top_settings) $(call layout_hooks,floorplan)
 	$(call run_stage,$(top_env),$(LAYOUT_DIR)/floorplan_top.tcl,$(TOP_DIR)/floorplan.log)
 
-$(TOP_DIR)/grid.odb: $(TOP_DIR)/floorplan.odb $(LAYOUT_DIR)/grid_top.tcl $(LAYOUT_DIR)/memory_vias.tcl $(top_settings) $(call layout_hooks,grid)
+$(TOP_DIR)/grid.odb: $(TOP_DIR)/floorplan.odb $(LAYOUT_DIR)/grid_top.tcl $(top_settings) $(call layout_hooks,grid)
 	$(call run_stage,$(top_env),$(LAYOUT_DIR)/grid_top.tcl,$(TOP_DIR)/grid.log)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/grid.odb $(TOP_SDC) $(LAYOUT_DIR)/place.tcl $(top_settings) \
@@ -112,12 +112,12 @@ endef
 $(eval $(call routing_stage,$(SLICE_DIR),cts,place,cts,$(slice_env),$(slice_settings),$(SLICE_SDC)))
 $(eval $(call routing_stage,$(SLICE_DIR),groute,cts,groute,$(slice_env),$(slice_settings),$(SLICE_SDC)))
 $(eval $(call routing_stage,$(SLICE_DIR),route,groute,route,$(slice_env),$(slice_settings),$(SLICE_SDC)))
-$(eval $(call routing_stage,$(SLICE_DIR),finish,route,final,$(slice_env),$(slice_settings),$(SLICE_SDC)))
+$(eval $(call routing_stage,$(SLICE_DIR),finish,route,final,$(slice_env),$(slice_settings) $(LAYOUT_DIR)/memory_vias.tcl,$(SLICE_SDC)))
 $(eval $(call routing_stage,$(SLICE_DIR),eco,final,eco,$(slice_env),$(slice_settings),$(SLICE_SDC)))
 $(eval $(call routing_stage,$(TOP_DIR),cts,place,cts,$(top_env),$(top_settings),$(TOP_SDC)))
 $(eval $(call routing_stage,$(TOP_DIR),groute,cts,groute,$(top_env),$(top_settings),$(TOP_SDC)))
 $(eval $(call routing_stage,$(TOP_DIR),route,groute,route,$(top_env),$(top_settings),$(TOP_SDC)))
-$(eval $(call routing_stage,$(TOP_DIR),finish,route,final,$(top_env),$(top_settings),$(TOP_SDC)))
+$(eval $(call routing_stage,$(TOP_DIR),finish,route,final,$(top_env),$(top_settings) $(LAYOUT_DIR)/memory_vias.tcl,$(TOP_SDC)))
 $(eval $(call routing_stage,$(TOP_DIR),eco,final,eco,$(top_env),$(top_settings),$(TOP_SDC)))
 
 $(SLICE_DIR)/final.spef $(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb ;

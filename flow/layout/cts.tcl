@@ -169,13 +169,11 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-refresh_port_budgets
 report_clock_tree cts_tree
 
 # PORT REGISTERS
 pull_port_registers
 estimate_parasitics -placement
-refresh_port_budgets
 report_clock_tree cts_ports
 
 # REPAIR
@@ -184,7 +182,6 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
-refresh_port_budgets
 check_placement -verbose
 
 run_hooks cts_end

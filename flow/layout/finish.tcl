@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/memory_vias.tcl
 set ::clock_tree_built 1
 read_stage route
 set reports $build_dir/reports
@@ -9,6 +10,14 @@ set block [ord::get_db_block]
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+
+# SUPPLY VIAS BESIDE MEMORY PINS
+# No supply via may stand within twice M4's end-to-end spacing of a memory's signal pins. They are taken
+# out of the routed database, which removes shapes only, so that the stages before stay as they are.
+remove_memory_pin_vias $memory_masters 0.08
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/final_grid_$net.rpt
+}
 
 # CHECKS
 # Every signal net with a driver and a load must have wires.

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/memory_vias.tcl
 read_stage floorplan
 
 # SUPPLY NETS
@@ -40,8 +39,6 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_maste
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
-# No supply via may stand within twice M4's end-to-end spacing of a memory's signal pins.
-remove_memory_pin_vias $memory_masters 0.08
 
 # CHECKS
 foreach net {VDD VSS} {

@@ -17,7 +17,6 @@ run_hooks groute_start
 global_route -allow_congestion -verbose -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $reports/groute_first_congestion.rpt
 estimate_parasitics -global_routing
-refresh_port_budgets
 report_timing_at groute_first [lindex $report_periods 0]
 
 # REPAIR
@@ -29,7 +28,6 @@ repair_limits
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 if {[pull_port_registers] > 0} {
   estimate_parasitics -global_routing
-  refresh_port_budgets
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 }
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
@@ -37,7 +35,6 @@ detailed_placement
 global_route -end_incremental -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $reports/groute_congestion.rpt
 estimate_parasitics -global_routing
-refresh_port_budgets
 check_placement -verbose
 
 run_hooks groute_end

@@ -79,9 +79,10 @@ proc read_constraints {} {
 }
 
 # Port budgets count from the tree's mean arrival (at_mean_arrival in the constraints), which the timer
-# reads with the parasitics loaded at the time. Read when a stage opens, before any parasitics, they would
-# hold the reference register of a tree without wires, and sign-off picks its own on the extracted
-# layout. After a tree exists, the constraints are read again whenever the parasitics change.
+# reads with the parasitics loaded at the time. Read when a stage opens, before any parasitics, they hold
+# the reference register of a tree without wires, while sign-off picks its own on the extracted layout.
+# The final reports and the ECO rounds, which read extracted parasitics, read the constraints again after
+# them. The stages before routing still take the reference from the tree without wires.
 proc refresh_port_budgets {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built && $::env(SDC_FILE) ne "" && [file exists $::env(SDC_FILE)]} {
     read_sdc $::env(SDC_FILE)
