@@ -371,16 +371,22 @@ instances in total, and the one slice master must close in all four
 placements. Placement whitespace near the tile and the channel drivers is
 kept for it.
 
-Each level has one round, a script on the base revision's routed database
-(``make eco-revision``). It reads the parasitics that the sign-off
-command's own extraction gives for the base revision, which read long
-top-level nets up to 40 ps slower than the flow's extraction, repairs setup
-at 709 ps to the routed stage's margin (20 ps in the slice, 40 ps at the
-top) and hold misses, with sizing, threshold swaps and buffers only, legalizes
-only the cells it changed within 10 um, and routes their nets again. It
-writes ``eco709`` beside the base revision's ``final`` database, with its
-own GDS, and the slice's round writes the views that the top's round and
-sign-off read. The round prints how many instances it touched. The ECO
+The ECO is a script on the base revision's routed database (``make
+eco-revision``): one round in the slice and two at the top. A round reads
+the parasitics that the sign-off command's own extraction gives for the
+layout it starts from, which read long top-level nets up to 40 ps slower
+than the flow's extraction, and reads the port budgets again on them. It
+repairs setup at 709 ps to its margin and hold misses, with sizing,
+threshold swaps and buffers only, legalizes only the cells it changed
+within 10 um, and routes their nets again. The slice's round works to
+20 ps. The top's first round (``eco709_1``) works to 40 ps on the base
+layout; the nets that it routes again read up to 15 ps slower at sign-off
+than it estimated, so a second round starts from the first round's layout,
+on the sign-off command's extraction of that layout, and works to 15 ps.
+The last round writes ``eco709`` beside the base revision's ``final``
+database, with its own GDS, and the slice's round writes the views that
+the top's rounds and sign-off read. Each round prints how many instances
+it touched. The ECO
 revision's sign-off configurations (``xeng_slice-eco``, ``xeng_top-eco``)
 include the same limits, time ``clk`` at 709 ps and freeze ports, logic,
 clock tree, pins, pin order and outline against the base revision.
