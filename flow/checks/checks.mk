@@ -5,7 +5,8 @@ TOP_CHAINS = {scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] 
 TOP_BLOCK_CHAINS = $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,{scan_in[$(chain)] scan_out[$(chain)]})
 
 .PHONY: pin-order check-cells-slice check-cells-top check-utilization-slice check-channels-top \
-	check-floorplan-slice check-floorplan-top check-scan-slice check-scan-top
+	check-floorplan-slice check-floorplan-top check-scan-slice check-scan-top check-memory-vias-slice \
+	check-memory-vias-top
 
 # $(call layout_check,SCRIPT,DEF,LOG,SETTINGS) runs one check on a layout and shows its verdict lines.
 define layout_check
@@ -16,8 +17,9 @@ endef
 
 # LEVEL CHECKS
 checks: checks-slice checks-top
-checks-slice: check-cells-slice check-utilization-slice check-floorplan-slice check-scan-slice
-checks-top: check-cells-top check-channels-top check-floorplan-top check-scan-top
+checks-slice: check-cells-slice check-utilization-slice check-floorplan-slice check-scan-slice \
+	check-memory-vias-slice
+checks-top: check-cells-top check-channels-top check-floorplan-top check-scan-top check-memory-vias-top
 
 check-cells-slice: build/xeng_slice/synth.v $(xeng_slice_PLACED)
 	$(PYTHON) flow/checks/cell_mix.py build/xeng_slice/synth.v --top xeng_slice
@@ -46,11 +48,20 @@ check-scan-top: $(xeng_top_PLACED) $(XENG_SLICE_LEF)
 	$(call layout_check,scan_chains,$<,scan_top,CHECK_LEFS="$(XENG_SLICE_LEF)" CHECK_CHAINS="$(TOP_CHAINS)" \
 		CHECK_BLOCK_CHAINS="$(TOP_BLOCK_CHAINS)" CHECK_SYNCS=build/xeng_top/synchronizers.txt)
 
+# Supply vias beside memory pins, on the routed layouts.
+MEMORY_VIA_CLEARANCE = 0.08
+
+check-memory-vias-slice: build/xeng_slice/final.def
+	$(call layout_check,memory_vias,$<,memory_vias_slice,CHECK_CLEARANCE=$(MEMORY_VIA_CLEARANCE))
+
+check-memory-vias-top: build/xeng_top/final.def $(XENG_SLICE_LEF)
+	$(call layout_check,memory_vias,$<,memory_vias_top,CHECK_LEFS="$(XENG_SLICE_LEF)" CHECK_CLEARANCE=$(MEMORY_VIA_CLEARANCE))
+
 # BAD INPUTS
 # Each check must fail on its case in tests/cases; a pass there fails this target.
 FAILING_CHECKS = check-fail-cells check-fail-utilization check-fail-channels check-fail-floorplan \
 	check-fail-floorplan-top check-fail-scan check-fail-slack check-fail-route \
-	check-fail-gate-copies check-fail-ir
+	check-fail-gate-copies check-fail-ir check-fail-memory-vias
 .PHONY: $(FAILING_CHECKS)
 checks-fail: $(FAILING_CHECKS)
 
@@ -76,6 +87,10 @@ check-fail-floorplan:
 
 check-fail-floorplan-top:
 	$(call expect_failure,CHECK_DEF=tests/cases/floorplan_top_bad.def CHECK_LEVEL=xeng_top $(PNR) flow/checks/floorplan.tcl,fail_floorplan_top)
+
+# The slice's routed layout before the finish stage still holds the vias that it removes.
+check-fail-memory-vias: build/xeng_slice/route.def
+	$(call expect_failure,CHECK_DEF=$< CHECK_CLEARANCE=$(MEMORY_VIA_CLEARANCE) $(PNR) flow/checks/memory_vias.tcl,fail_memory_vias)
 
 check-fail-scan:
 	$(call expect_failure,CHECK_DEF=tests/cases/scan_broken.def CHECK_CHAINS="{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}" $(PNR) flow/checks/scan_chains.tcl,fail_scan)

@@ -5,11 +5,11 @@
 # spacing of 40 nm allows (M4.S.2). A strap that crosses a memory just inside its pin edge gets a
 # single-cut via there, whose pad stood 39 nm from the pin ends.
 #
-# remove_memory_pin_vias removes each supply via whose pad on the pins' layer comes within `clearance`
-# um of a signal pin of the memory that it lands on. The bars keep the vias of the other straps, and
-# check_power_grid runs after it. It prints how many it removed for each memory master.
-proc remove_memory_pin_vias {masters clearance} {
-  set block [ord::get_db_block]
+# memory_pin_vias lists each supply via, as {via memory}, whose pad on a pin's layer comes within
+# `clearance` um of a signal pin of the memory that it lands on. remove_memory_pin_vias removes them; the
+# bars keep the vias of the other straps, and check_power_grid runs after it. It prints how many it
+# removed for each memory master. The project's check memory_vias.tcl counts them on a routed layout.
+proc memory_pin_vias {block masters clearance} {
   set margin [expr {round($clearance * [$block getDbUnitsPerMicron])}]
   set memories {}
   foreach inst [$block getInsts] {
@@ -42,10 +42,7 @@ proc remove_memory_pin_vias {masters clearance} {
     set outline [$inst getBBox]
     lappend zones [list $inst [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] $boxes]
   }
-  set removed [dict create]
-  foreach master $masters {
-    dict set removed $master 0
-  }
+  set found {}
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
@@ -79,14 +76,25 @@ proc remove_memory_pin_vias {masters clearance} {
             }
           }
           if {$hit} {
-            odb::dbSBox_destroy $sbox
-            set master [[$inst getMaster] getName]
-            dict incr removed $master
+            lappend found [list $sbox $inst]
           }
           break
         }
       }
     }
+  }
+  return $found
+}
+
+proc remove_memory_pin_vias {masters clearance} {
+  set removed [dict create]
+  foreach master $masters {
+    dict set removed $master 0
+  }
+  foreach pair [memory_pin_vias [ord::get_db_block] $masters $clearance] {
+    lassign $pair sbox inst
+    odb::dbSBox_destroy $sbox
+    dict incr removed [[$inst getMaster] getName]
   }
   dict for {master count} $removed {
     puts "memory vias: removed $count supply vias within $clearance um of the signal pins of $master"
