@@ -64,10 +64,17 @@ $(SLICE_DIR)/place.odb: $(SLICE_DIR)/grid.odb $(SLICE_SDC) $(LAYOUT_DIR)/place.t
 # Each corner's timing model is written in a session of its own. The top is built on the views of the
 # routed slice. SLICE_VIEWS_STAGE=place gives early views from the placement.
 SLICE_VIEWS_STAGE ?= final
-$(SLICE_VIEWS)/xeng_slice_%.lib: $(SLICE_DIR)/$(SLICE_VIEWS_STAGE).odb $(SLICE_SDC) $(LAYOUT_DIR)/views.tcl $(slice_settings)
-	$(call run_stage,$(slice_env) CORNER=$* STAGE=$(SLICE_VIEWS_STAGE),$(LAYOUT_DIR)/views.tcl,$(SLICE_DIR)/views_$*.log)
 
-$(SLICE_VIEWS)/xeng_slice.lef: $(SLICE_VIEWS)/xeng_slice_SS.lib
+# $(call slice_views,DIR,STAGE,SETTINGS,LOG) writes the views of the slice's database STAGE into DIR, one
+# corner a session, with the extra environment SETTINGS; each corner's log is LOG followed by the corner.
+define slice_views
+$(1)/xeng_slice_%.lib: $(SLICE_DIR)/$(2).odb $(SLICE_SDC) $(LAYOUT_DIR)/views.tcl $(slice_settings)
+	$$(call run_stage,$(slice_env) $(3) CORNER=$$* STAGE=$(2),$(LAYOUT_DIR)/views.tcl,$(4)$$*.log)
+
+$(1)/xeng_slice.lef: $(1)/xeng_slice_SS.lib
+endef
+
+$(eval $(call slice_views,$(SLICE_VIEWS),$(SLICE_VIEWS_STAGE),,$(SLICE_DIR)/views_))
 
 $(SLICE_DIR)/layout.png: $(SLICE_DIR)/$(PICTURE_STAGE).odb $(LAYOUT_DIR)/picture.tcl
 	STAGE=$(PICTURE_STAGE) $(slice_env) $(LAYOUT_PICTURE) $(LAYOUT_DIR)/picture.tcl \
@@ -180,25 +187,25 @@ eco-revision-top: $(TOP_DIR)/$(ECO_STAGE).gds
 SLICE_ECO_PARASITICS := $(SLICE_DIR)/eco_parasitics
 TOP_ECO_PARASITICS := $(TOP_DIR)/eco_parasitics
 
+# $(call signoff_parasitics,OUT,RUN,LOG) runs the sign-off command's parasitics check alone (RUN: the
+# configuration and its options) into OUT, with its output in LOG.
+define signoff_parasitics
+	$(SIGNOFF) run $(2) --only parasitics --out $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@test -f $(1)/parasitics/FF.spef
+endef
+
 $(SLICE_ECO_PARASITICS)/parasitics/SS.spef: $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_DIR)/xeng_slice.toml --only parasitics --out $(SLICE_ECO_PARASITICS) \
-	  > $(SLICE_DIR)/eco_parasitics.log 2>&1 || { tail -20 $(SLICE_DIR)/eco_parasitics.log; exit 1; }
-	@test -f $(SLICE_ECO_PARASITICS)/parasitics/FF.spef
+	$(call signoff_parasitics,$(SLICE_ECO_PARASITICS),$(SIGNOFF_DIR)/xeng_slice.toml,$(SLICE_DIR)/eco_parasitics.log)
 
 $(TOP_ECO_PARASITICS)/parasitics/SS.spef: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(SLICE_DIR)/final.gds \
   $(SLICE_VIEWS)/xeng_slice_SS.lib $(SLICE_VIEWS)/xeng_slice_TT.lib $(SLICE_VIEWS)/xeng_slice_FF.lib
-	$(SIGNOFF) run $(SIGNOFF_DIR)/xeng_top.toml --only parasitics --out $(TOP_ECO_PARASITICS) \
-	  > $(TOP_DIR)/eco_parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/eco_parasitics.log; exit 1; }
-	@test -f $(TOP_ECO_PARASITICS)/parasitics/FF.spef
+	$(call signoff_parasitics,$(TOP_ECO_PARASITICS),$(SIGNOFF_DIR)/xeng_top.toml,$(TOP_DIR)/eco_parasitics.log)
 
 $(SLICE_DIR)/$(ECO_STAGE).odb: $(SLICE_DIR)/final.odb $(SLICE_ECO_PARASITICS)/parasitics/SS.spef $(SLICE_SDC) \
   $(LAYOUT_DIR)/eco.tcl $(slice_settings) $(call layout_hooks,eco)
 	$(call run_stage,$(slice_env) $(call eco_env,$(ECO_STAGE),final) ECO_PARASITICS=$(SLICE_ECO_PARASITICS)/parasitics,$(LAYOUT_DIR)/eco.tcl,$(SLICE_DIR)/$(ECO_STAGE).log)
 
-$(SLICE_ECO_VIEWS)/xeng_slice_%.lib: $(SLICE_DIR)/$(ECO_STAGE).odb $(SLICE_SDC) $(LAYOUT_DIR)/views.tcl $(slice_settings)
-	$(call run_stage,$(slice_env) CLK_PERIOD=$(ECO_PERIOD) VIEWS_DIR=$(SLICE_ECO_VIEWS) CORNER=$* STAGE=$(ECO_STAGE),$(LAYOUT_DIR)/views.tcl,$(SLICE_DIR)/views_$(ECO_STAGE)_$*.log)
-
-$(SLICE_ECO_VIEWS)/xeng_slice.lef: $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib
+$(eval $(call slice_views,$(SLICE_ECO_VIEWS),$(ECO_STAGE),CLK_PERIOD=$(ECO_PERIOD) VIEWS_DIR=$(SLICE_ECO_VIEWS),$(SLICE_DIR)/views_$(ECO_STAGE)_))
 
 # The top takes two rounds. The first (TOP_ECO_FIRST) starts from the base revision's routed database and
 # reads sign-off's extraction of it. The second starts from the first round's layout and reads sign-off's
@@ -214,9 +221,7 @@ $(TOP_DIR)/$(TOP_ECO_FIRST).odb: $(TOP_DIR)/final.odb $(TOP_ECO_PARASITICS)/para
 $(TOP_ECO_FIRST_PARASITICS)/parasitics/SS.spef: $(TOP_DIR)/$(TOP_ECO_FIRST).def $(TOP_DIR)/$(TOP_ECO_FIRST).gds \
   $(SLICE_DIR)/$(ECO_STAGE).gds $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib $(SLICE_ECO_VIEWS)/xeng_slice_TT.lib \
   $(SLICE_ECO_VIEWS)/xeng_slice_FF.lib
-	$(SIGNOFF) run $(SIGNOFF_DIR)/xeng_top-eco.toml -D eco=$(TOP_ECO_FIRST) --only parasitics --out $(TOP_ECO_FIRST_PARASITICS) \
-	  > $(TOP_DIR)/eco_parasitics_1.log 2>&1 || { tail -20 $(TOP_DIR)/eco_parasitics_1.log; exit 1; }
-	@test -f $(TOP_ECO_FIRST_PARASITICS)/parasitics/FF.spef
+	$(call signoff_parasitics,$(TOP_ECO_FIRST_PARASITICS),$(SIGNOFF_DIR)/xeng_top-eco.toml -D eco=$(TOP_ECO_FIRST),$(TOP_DIR)/eco_parasitics_1.log)
 
 $(TOP_DIR)/$(ECO_STAGE).odb: $(TOP_DIR)/$(TOP_ECO_FIRST).odb $(TOP_ECO_FIRST_PARASITICS)/parasitics/SS.spef $(top_eco_inputs)
 	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(call eco_env,$(ECO_STAGE),$(TOP_ECO_FIRST)) ECO_PARASITICS=$(TOP_ECO_FIRST_PARASITICS)/parasitics,$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(ECO_STAGE).log)
