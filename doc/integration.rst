@@ -26,7 +26,9 @@ GDS               ``final.gds``                                built
 ECO revision      ``eco709.odb``, ``eco709.def``,              built
                   ``eco709.v``, ``eco709.spef``,
                   ``eco709.gds``; the slice's views in
-                  ``build/xeng_slice/views_eco709/``
+                  ``build/xeng_slice/views_eco709/``; the
+                  top's first round leaves ``eco709_1.*``,
+                  which is not a view
 pin orders        ``pin_order.txt`` (``make pin-order``)       built
 ================  ===========================================  ==============
 

@@ -51,3 +51,29 @@ after" on the flow's extraction of the result. At the top the repair
 stopped short of its 40 ps margin (``RSZ-0062``), having sized the drivers
 of the worst paths; it moved no cell beyond 1.67 um and added none. The
 clean build of ``signoff-4`` gave the same counts.
+
+Second round at the top
+-----------------------
+
+``signoff-4`` read the top's single round at -5.9 ps on one endpoint
+(``u_slice3/pwr_data[5]`` to the power link of stream 3): the 645 nets that
+the round routed again read slower at sign-off than the round's estimate.
+The top now takes a second round. The first round (``eco709_1``) is the old
+one; its layout is streamed and the sign-off command's parasitics check runs
+on it alone (``-D eco=eco709_1``); the second round starts from that
+database on those parasitics and repairs to 15 ps. Both rounds read the
+port budgets again once their parasitics are loaded. In run ``signoff-5``:
+
+=========  ==============  ==================  ===========  =============
+round      before, 709 ps  repair's own end    touched      flow, after
+=========  ==============  ==================  ===========  =============
+first      -11.3 ps        +8.8 ps             140 resized  +13.2 ps
+second     -6.3 ps         +14.9 ps            20 resized   +15.1 ps
+=========  ==============  ==================  ===========  =============
+
+The second round's "before" (-6.3 ps) is close to what ``signoff-4`` read
+on the same layout (-5.9 ps). It sized 18 cells up and swapped the
+threshold of 2 (``RSZ-0051``) and stopped just short of its margin
+(``RSZ-0062``). Sign-off then read +16.1 ps at 709 ps on the result, with
+158 cells resized and 24 moved against the base layout (0.40% of 45,028
+instances) and 692 nets routed again; the frozen check passed.
