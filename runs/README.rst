@@ -37,6 +37,10 @@ signoff-3 top        sign-off   +14.8      0        --         --       +10.6 FF
 top-route-2          routed     0 (+41.1)  0        0 (+15.1)  0        +10.7 FF  0         0    --
 signoff-4 slice-eco  sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
 signoff-4 top-eco    sign-off   --         --       -5.9       -5.9     +9.3 FF   --        14   --
+signoff-5 slice      sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+signoff-5 slice-eco  sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
+signoff-5 top-eco    sign-off   --         --       +16.1      0        +9.3 FF   --        0    --
+signoff-5 top        sign-off   +14.8      0        --         --       +10.6 FF  --        0    --
 ===================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
@@ -51,3 +55,4 @@ Records:
 - ``signoff-3.rst``: both levels rebuilt and signed off whole in a clean clone
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
 - ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone
+- ``signoff-5.rst``: the supply vias beside memory pins removed and the top's second ECO round, signed off whole in the clone of ``signoff-4``

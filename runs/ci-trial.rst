@@ -65,3 +65,13 @@ Run ``ci-trial-4`` at commit 4ed7ecf added the static drop check and passed
 
 Run ``ci-trial-5`` at commit 967d1e4, after the GDS rules became one make
 macro a level, passed 21 of 21 again in 17 minutes.
+
+Run ``ci-trial-6`` at commit 5c43ecc, with the finish stage's removal of
+the supply vias beside memory pins and its check, passed 21 of 21 in 18
+minutes; the check read 0 such vias in both levels' final layouts, and 204
+in the slice's routed layout before the finish stage, where it failed as it
+should. Run ``ci-trial-7`` at commit fddd039 passed 21 of 21 in 18 minutes.
+
+The last stop's landing run, at commit 70b508b, failed on ``function-slice``
+when the disk filled up (``OSError: [Errno 28] No space left on device``);
+old build folders of earlier runs were removed from ``/var/cache``.

@@ -45,7 +45,7 @@ xeng_top,timed_endpoints,28917
 xeng_top,wire_length_um,453726
 xeng_top-eco,bench_cycles_per_block,768
 xeng_top-eco,bench_tile_columns,8
-xeng_top-eco,cell_area_um2,4787.59
+xeng_top-eco,cell_area_um2,4788.71
 xeng_top-eco,column_cycles_per_block,6144
 xeng_top-eco,core_area_um2,272108
 xeng_top-eco,die_area_um2,276634
@@ -54,8 +54,8 @@ xeng_top-eco,exceptions,16
 xeng_top-eco,hold_slack_ns,0.009322
 xeng_top-eco,max_delays_ns,10.709
 xeng_top-eco,period_ns,0.709
-xeng_top-eco,power_mw,574.089
-xeng_top-eco,setup_slack_ns,-0.005933
+xeng_top-eco,power_mw,574.09
+xeng_top-eco,setup_slack_ns,0.016071
 xeng_top-eco,synth_cells,17720
 xeng_top-eco,timed_endpoints,28917
-xeng_top-eco,wire_length_um,454046
+xeng_top-eco,wire_length_um,454067
