@@ -292,9 +292,11 @@ flat_env = FLAT_SLICE_NETLIST=build/xeng_slice/$(FLAT_STAGE).v FLAT_TOP_NETLIST=
 
 .PHONY: flat-timing flat-timing-fail flat-timing-eco
 
-# The ECO revision at its own clock, on its own netlists and slice views.
+# The ECO revision at its own clock, on its own netlists and slice views. make does not pass its -o
+# options to an inner make, so KEEP_OLD carries them (make signoff sets it for its check steps).
+KEEP_OLD ?=
 flat-timing-eco:
-	@$(MAKE) --no-print-directory flat-timing FLAT_STAGE=$(ECO_STAGE) FLAT_VIEWS=build/xeng_slice/views_$(ECO_STAGE) \
+	@$(MAKE) --no-print-directory $(KEEP_OLD) flat-timing FLAT_STAGE=$(ECO_STAGE) FLAT_VIEWS=build/xeng_slice/views_$(ECO_STAGE) \
 		FLAT_PERIOD=$(ECO_PERIOD) FLAT_DIR=build/flat_$(ECO_STAGE)
 
 flat-timing: $(flat_inputs) flow/checks/flat_timing.tcl
@@ -348,7 +350,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 		start=$$(date +%s); \
 		options="$(signoff_keep)"; [ $$step != signoff-layouts ] || options=-k; \
-		if $(MAKE) --no-print-directory $$options $$step; then verdict=passed; \
+		if $(MAKE) --no-print-directory $$options KEEP_OLD="$$options" $$step; then verdict=passed; \
 		else verdict=FAILED; failed=$$((failed + 1)); fi; \
 		summary="$$summary$$(printf '%-20s %-7s %6d s' $$step $$verdict $$(($$(date +%s) - start)))\n"; \
 	done; \

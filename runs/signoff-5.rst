@@ -53,7 +53,8 @@ own checks in the same clone rebuilt the base layouts of both levels from
 the finish stage on: ``flat-timing-eco`` calls make again, and the inner
 make does not take the outer one's ``-o`` list, so the pulled change of
 ``memory_vias.tcl`` made the finish stage look out of date. It was stopped
-by hand. The rebuilt DEFs of both levels have the same SHA-256 as the ones
+by hand (``make signoff`` now passes its ``-o`` list to that inner make as
+``KEEP_OLD``). The rebuilt DEFs of both levels have the same SHA-256 as the ones
 that the sign-off command had recorded (the flow is deterministic at 8
 threads), and the ECO revision's files were not touched, so the second run
 of ``xeng_top-eco`` judged the same layout. The slice's GDS was streamed
