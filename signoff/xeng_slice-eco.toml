@@ -15,13 +15,15 @@ vars = { CLK_PERIOD = "709" }
 name = "shift"
 sdc = ["flow/constraints/xeng_slice_shift.sdc"]
 
-# The ECO revision runs clk at 709 ps. The bench takes the first of its
-# period arguments, so the workload runs at that clock too.
-[[timing.clock]]
-name = ["clk"]
-modes = ["func"]
-period_ns = 0.709
+# The ECO revision runs clk at 709 ps. The included limits already hold an
+# entry for clk at 735 ps, and the first entry that matches binds, so the
+# mode's CLK_PERIOD sets the period and this goal holds it.
+[[goal]]
+figure = "period_ns"
+max = 0.709
 
+# The bench takes the first of its period arguments, so the workload runs
+# at the ECO clock too.
 [power]
 workload = "test=workload +period_ns=0.709"
 

@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x64 = 3.0
 fakeram_256x128 = 4.0
+
+# Outline at 62% starting utilization: core 149.472 x 250.56 um, die 153.792 x 254.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 39200

@@ -65,3 +65,8 @@ fakeram7_256x256 = 6.0
 figure = "column_cycles_per_block"
 value = "bench_cycles_per_block * bench_tile_columns"
 max = 6144
+
+# Outline: two slice rows and one 11.88 um channel give the side, 525.96 um; the figure counts the bounding square
+[[goal]]
+figure = "die_area_um2"
+max = 276640
