@@ -18,8 +18,9 @@ endef
 # LEVEL CHECKS
 checks: checks-slice checks-top
 checks-slice: check-cells-slice check-utilization-slice check-floorplan-slice check-scan-slice \
-	check-memory-vias-slice
-checks-top: check-cells-top check-channels-top check-floorplan-top check-scan-top check-memory-vias-top
+	check-memory-vias-slice check-eco-rounds-xeng_slice
+checks-top: check-cells-top check-channels-top check-floorplan-top check-scan-top check-memory-vias-top \
+	check-eco-rounds-xeng_top
 
 check-cells-slice: build/xeng_slice/synth.v $(xeng_slice_PLACED)
 	$(PYTHON) flow/checks/cell_mix.py build/xeng_slice/synth.v --top xeng_slice
@@ -61,7 +62,7 @@ check-memory-vias-top: build/xeng_top/final.def $(XENG_SLICE_LEF)
 # Each check must fail on its case in tests/cases; a pass there fails this target.
 FAILING_CHECKS = check-fail-cells check-fail-utilization check-fail-channels check-fail-floorplan \
 	check-fail-floorplan-top check-fail-scan check-fail-slack check-fail-route \
-	check-fail-gate-copies check-fail-ir check-fail-memory-vias
+	check-fail-gate-copies check-fail-ir check-fail-memory-vias check-fail-eco-rounds
 .PHONY: $(FAILING_CHECKS)
 checks-fail: $(FAILING_CHECKS)
 
@@ -91,6 +92,24 @@ check-fail-floorplan-top:
 # The slice's routed layout before the finish stage still holds the vias that it removes.
 check-fail-memory-vias: build/xeng_slice/route.def
 	$(call expect_failure,CHECK_DEF=$< CHECK_CLEARANCE=$(MEMORY_VIA_CLEARANCE) $(PNR) flow/checks/memory_vias.tcl,fail_memory_vias)
+
+# ECO ROUNDS
+# Every round of a revision on a level counts against the specification's ECO limits: 3% of the level's
+# instances in total, and 10 um for any move. The base revision's round and the ECO revision's rounds are
+# summed apart, each from the routed layout that it starts on.
+ECO_SHARE = 3
+ECO_MOVE = 10
+ECO_ROUNDS_xeng_slice = $(ECO_STAGE)
+ECO_ROUNDS_xeng_top = $(ECO_STAGE)_1 $(ECO_STAGE)
+
+check-eco-rounds-%: build/%/eco.odb build/%/$(ECO_STAGE).odb
+	$(PYTHON) flow/checks/eco_rounds.py --level $* --share $(ECO_SHARE) --move $(ECO_MOVE) build/$*/eco.log
+	$(PYTHON) flow/checks/eco_rounds.py --level $*-$(ECO_STAGE) --share $(ECO_SHARE) --move $(ECO_MOVE) \
+		$(foreach round,$(ECO_ROUNDS_$*),build/$*/$(round).log)
+
+check-fail-eco-rounds:
+	$(call expect_failure,$(PYTHON) flow/checks/eco_rounds.py --level wide --share $(ECO_SHARE) --move $(ECO_MOVE) tests/cases/eco_round_wide.log,fail_eco_rounds_wide)
+	$(call expect_failure,$(PYTHON) flow/checks/eco_rounds.py --level far --share $(ECO_SHARE) --move $(ECO_MOVE) tests/cases/eco_round.log tests/cases/eco_round_far.log,fail_eco_rounds_far)
 
 check-fail-scan:
 	$(call expect_failure,CHECK_DEF=tests/cases/scan_broken.def CHECK_CHAINS="{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}" $(PNR) flow/checks/scan_chains.tcl,fail_scan)

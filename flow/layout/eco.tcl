@@ -123,8 +123,9 @@ foreach name [dict keys $before] {
 set touched [expr {$added + $resized + $moved + $removed}]
 puts [format "eco: %d instances touched (%d added, %d resized, %d moved, %d removed), %.2f%% of %d, farthest move %.2f um" \
   $touched $added $resized $moved $removed [expr {100.0 * $touched / [dict size $before]}] [dict size $before] $farthest]
+# A round that moves a cell farther than the limit writes nothing.
 if {$farthest > $eco_max_move} {
-  puts "warning: a cell moved $farthest um, over the limit of $eco_max_move um"
+  error [format "a cell moved %.2f um, over the limit of %s um" $farthest $eco_max_move]
 }
 
 run_hooks eco_end
