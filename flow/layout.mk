@@ -4,6 +4,8 @@ LAYOUT_BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOOL_HOOKS ?= $(CURDIR)/tools/hooks
 PNR ?= openroad -no_splash -exit
+# The final parasitics are OpenROAD's extraction, the one that sign-off reads.
+EXTRACTOR ?= openroad -no_splash -exit
 LAYOUT_PICTURE ?= $(if $(OPENROAD_GUI),$(OPENROAD_GUI),QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit)
 LAYOUT_THREADS ?= 8
 PICTURE_STAGE ?= place
@@ -23,9 +25,10 @@ top_settings := $(LAYOUT_DIR)/xeng_top.tcl $(layout_common)
 layout_hooks = $(wildcard $(TOOL_HOOKS)/pnr_$(1)*.tcl)
 
 slice_env = LEVEL=xeng_slice BUILD_DIR=$(SLICE_DIR) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) \
-  LAYOUT_THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TOOL_HOOKS=$(TOOL_HOOKS)
+  LAYOUT_THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TOOL_HOOKS=$(TOOL_HOOKS) EXTRACTOR="$(EXTRACTOR)"
 top_env = LEVEL=xeng_top BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-  LAYOUT_THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TOOL_HOOKS=$(TOOL_HOOKS) SLICE_VIEWS=$(SLICE_VIEWS)
+  LAYOUT_THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TOOL_HOOKS=$(TOOL_HOOKS) SLICE_VIEWS=$(SLICE_VIEWS) \
+  EXTRACTOR="$(EXTRACTOR)"
 
 # A stage's log keeps the whole output; a failing stage shows its end.
 define run_stage
@@ -119,13 +122,13 @@ endef
 $(eval $(call routing_stage,$(SLICE_DIR),cts,place,cts,$(slice_env),$(slice_settings),$(SLICE_SDC)))
 $(eval $(call routing_stage,$(SLICE_DIR),groute,cts,groute,$(slice_env),$(slice_settings),$(SLICE_SDC)))
 $(eval $(call routing_stage,$(SLICE_DIR),route,groute,route,$(slice_env),$(slice_settings),$(SLICE_SDC)))
-$(eval $(call routing_stage,$(SLICE_DIR),finish,route,final,$(slice_env),$(slice_settings) $(LAYOUT_DIR)/memory_vias.tcl,$(SLICE_SDC)))
-$(eval $(call routing_stage,$(SLICE_DIR),eco,final,eco,$(slice_env),$(slice_settings),$(SLICE_SDC)))
+$(eval $(call routing_stage,$(SLICE_DIR),finish,route,final,$(slice_env),$(slice_settings) $(LAYOUT_DIR)/memory_vias.tcl $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl,$(SLICE_SDC)))
+$(eval $(call routing_stage,$(SLICE_DIR),eco,final,eco,$(slice_env),$(slice_settings) $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl,$(SLICE_SDC)))
 $(eval $(call routing_stage,$(TOP_DIR),cts,place,cts,$(top_env),$(top_settings),$(TOP_SDC)))
 $(eval $(call routing_stage,$(TOP_DIR),groute,cts,groute,$(top_env),$(top_settings),$(TOP_SDC)))
 $(eval $(call routing_stage,$(TOP_DIR),route,groute,route,$(top_env),$(top_settings),$(TOP_SDC)))
-$(eval $(call routing_stage,$(TOP_DIR),finish,route,final,$(top_env),$(top_settings) $(LAYOUT_DIR)/memory_vias.tcl,$(TOP_SDC)))
-$(eval $(call routing_stage,$(TOP_DIR),eco,final,eco,$(top_env),$(top_settings),$(TOP_SDC)))
+$(eval $(call routing_stage,$(TOP_DIR),finish,route,final,$(top_env),$(top_settings) $(LAYOUT_DIR)/memory_vias.tcl $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl,$(TOP_SDC)))
+$(eval $(call routing_stage,$(TOP_DIR),eco,final,eco,$(top_env),$(top_settings) $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl,$(TOP_SDC)))
 
 $(SLICE_DIR)/final.spef $(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb ;
 $(TOP_DIR)/final.spef $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
@@ -202,7 +205,7 @@ $(TOP_ECO_PARASITICS)/parasitics/SS.spef: $(TOP_DIR)/final.def $(TOP_DIR)/final.
 	$(call signoff_parasitics,$(TOP_ECO_PARASITICS),$(SIGNOFF_DIR)/xeng_top.toml,$(TOP_DIR)/eco_parasitics.log)
 
 $(SLICE_DIR)/$(ECO_STAGE).odb: $(SLICE_DIR)/final.odb $(SLICE_ECO_PARASITICS)/parasitics/SS.spef $(SLICE_SDC) \
-  $(LAYOUT_DIR)/eco.tcl $(slice_settings) $(call layout_hooks,eco)
+  $(LAYOUT_DIR)/eco.tcl $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl $(slice_settings) $(call layout_hooks,eco)
 	$(call run_stage,$(slice_env) $(call eco_env,$(ECO_STAGE),final) ECO_PARASITICS=$(SLICE_ECO_PARASITICS)/parasitics,$(LAYOUT_DIR)/eco.tcl,$(SLICE_DIR)/$(ECO_STAGE).log)
 
 $(eval $(call slice_views,$(SLICE_ECO_VIEWS),$(ECO_STAGE),CLK_PERIOD=$(ECO_PERIOD) VIEWS_DIR=$(SLICE_ECO_VIEWS),$(SLICE_DIR)/views_$(ECO_STAGE)_))
@@ -213,7 +216,7 @@ $(eval $(call slice_views,$(SLICE_ECO_VIEWS),$(ECO_STAGE),CLK_PERIOD=$(ECO_PERIO
 TOP_ECO_FIRST := $(ECO_STAGE)_1
 TOP_ECO_FIRST_PARASITICS := $(TOP_DIR)/eco_parasitics_1
 top_eco_inputs = $(SLICE_ECO_VIEWS)/xeng_slice_SS.lib $(SLICE_ECO_VIEWS)/xeng_slice_FF.lib $(TOP_SDC) $(LAYOUT_DIR)/eco.tcl \
-  $(top_settings) $(call layout_hooks,eco)
+  $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl $(top_settings) $(call layout_hooks,eco)
 
 $(TOP_DIR)/$(TOP_ECO_FIRST).odb: $(TOP_DIR)/final.odb $(TOP_ECO_PARASITICS)/parasitics/SS.spef $(top_eco_inputs)
 	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(call eco_env,$(TOP_ECO_FIRST),final) ECO_PARASITICS=$(TOP_ECO_PARASITICS)/parasitics,$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(TOP_ECO_FIRST).log)

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/parasitics.tcl
 set ::clock_tree_built 1
 # A round starts from the routed database ECO_FROM (default: final), and a later round from the one before.
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
@@ -10,7 +11,7 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # With ECO_PARASITICS the round reads sign-off's extraction of the layout that it starts from, one file a
-# corner, since that extraction reads long top-level nets up to 40 ps slower than the flow's own.
+# corner.
 foreach corner $corners {
   if {[info exists ::env(ECO_PARASITICS)]} {
     read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
@@ -133,9 +134,7 @@ write_stage $eco_stage
 write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/$eco_stage.v
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$eco_stage.spef
+extract_stage $eco_stage
 foreach corner $corners {
   read_spef -corner $corner $build_dir/$eco_stage.spef
 }

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/memory_vias.tcl
+source [file dirname [info script]]/parasitics.tcl
 set ::clock_tree_built 1
 read_stage route
 set reports $build_dir/reports
@@ -40,16 +41,13 @@ puts "routing: $antennas antenna violations"
 run_hooks finish
 
 # FINAL
-# The database and the DEF are written before extraction, which drops the router's patches. The netlist
-# leaves the fillers out.
+# The extraction reads the DEF. The netlist leaves the fillers out.
 write_stage final
 write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/final.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so both corners read the same file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+extract_stage final
 foreach corner $corners {
   read_spef -corner $corner $build_dir/final.spef
 }

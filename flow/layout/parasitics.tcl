@@ -1,0 +1,18 @@
+# EXTRACTION
+# The router's extraction cuts wires into pieces of about 50 ohms and puts half of each piece's coupling at
+# either end. OpenROAD's extractor, which sign-off runs, keeps a wire between two vias as one resistor with
+# all of its coupling at the far end, and reads the long channel nets of the top up to 44 ps slower. Stages
+# that end with parasitics therefore have OpenROAD extract the DEF that they wrote, with the cut
+# resistances of their own timer, in a session of its own (EXTRACTOR).
+proc extract_stage {stage} {
+  set cut_resistances {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      lappend cut_resistances [$layer getName] [$layer getResistance]
+    }
+  }
+  set ::env(CUT_RESISTANCES) $cut_resistances
+  set ::env(EXTRACT_STAGE) $stage
+  exec {*}$::env(EXTRACTOR) -threads [thread_count] $::layout_dir/extract.tcl >& $::build_dir/${stage}_extract.log
+  puts "parasitics: $::build_dir/$stage.spef extracted from $::build_dir/$stage.def"
+}
