@@ -293,9 +293,18 @@ Floorplan
 ---------
 
 Utilization is counted as standard cells and macros over the core. A slice
-has about 8,500 um2 of cells (12,000 scan flops and 46,000 other cells) and
-15,450 um2 of macros, so at 62% its core is about 38,600 um2, about 154 um
-wide and 251 um tall. The figures measured on the layout are in runs/.
+synthesizes to 45,806 cells (14,860 flip-flops) with ``TILE_COLS`` at 8, the
+top of its range, in about 7,360 um2, beside 15,450 um2 of macros. At a
+starting utilization of 62% its core is 149.472 x 250.56 um and its die
+153.792 x 254.88 um (39,199 um2, within the outline of 39,200 um2). The
+routed slice holds 55,267 placed cells in 9,661 um2, 67.5% of the core with
+taps and macros. The top synthesizes to 17,720 cells and holds 30,452 once
+placed and routed, so the core places about 251,500 cells in all.
+
+The plan first counted about 58,000 synthesized cells per slice in
+8,500 um2 and 28,000 at the top. Synthesis maps the tile into fewer cells
+than that estimate, and the tile cannot grow past 8 columns, so the
+measured size above is the plan. The design is neither padded nor cut.
 
 Inside a slice the input banks lie along the north edge, the tile in the
 middle and the sub-band accumulator beside it. The ring is a 2 x 4 block of
@@ -317,9 +326,11 @@ slices. Column 2 must end at least 15 um west of the notch:
 
    2w + 12 + 15 \le 0.65 S
 
-which gives S of at least 3.08w + 42 um and h of about (S - 12)/2, so S is
-about 516 um and h about 252 um for w = 154 um. The east column then keeps
-about 30 um beside ``u_slice3``.
+which gives S of at least 3.08w + 42 um. Two slice rows of 254.88 um and a
+channel of 11.88 um make a core of 521.64 um, so S is 525.96 um
+(276,634 um2 for the bounding square, within the outline of 276,640 um2).
+That is 11 um more than the bound for w = 153.792 um, and the east column
+keeps about 36 um of rows beside ``u_slice3``.
 
 ============================  ============  ===========
 place                         column, row   orientation
