@@ -357,3 +357,6 @@ signoff:
 	printf "\nsign-off steps\n$$summary"; \
 	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# HAND-OFF
+include flow/handoff.mk

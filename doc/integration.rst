@@ -5,39 +5,82 @@ These notes are for the chip team that places ``xeng_top`` in the chip.
 Ports and behaviour are in Aladfar-XENG interface, function and floorplan
 in Aladfar-XENG specification.
 
+Revisions
+---------
+
+The block ships in two revisions with the same netlist, ports, pins,
+outline, macro placement and clock tree:
+
+==========  ===========  ==================================================
+revision    ``clk``      layout
+==========  ===========  ==================================================
+base        735 ps       the routed layout of each level (``final``)
+ECO         709 ps       the base layout after the ECO rounds (``eco709``):
+                         one round in the slice and two at the top, which
+                         resize cells only
+==========  ===========  ==================================================
+
+The ECO revision's views replace the base revision's one for one. Its
+timing views are written at 709 ps, and its sign-off configurations
+(``xeng_slice-eco``, ``xeng_top-eco``) hold that period.
+
 Views
 -----
 
-Each level is built from this repository with ``make`` (see the README).
-The views that a level leaves in ``build/<level>/`` are:
+``make handoff`` gathers each revision's views into ``build/handoff/base/``
+and ``build/handoff/eco709/``, after building whatever is not current
+through the same rules as ``make signoff``. Every file is a copy, so a
+folder stands alone, and its ``MANIFEST.tsv`` lists each file with its size
+and SHA-256. Each level has a folder of its own (``xeng_top/``,
+``xeng_slice/``) that contains:
 
-================  ===========================================  ==============
-view              file                                         state
-================  ===========================================  ==============
-netlist           ``synth.v``, ``place.v``                     built
-constraints       ``flow/constraints/<level>.sdc`` (func) and  committed
-                  ``<level>_shift.sdc`` (shift)
-slice abstract    ``build/xeng_slice/views/xeng_slice.lef``    built (routed)
-slice timing      ``xeng_slice_SS.lib``, ``_TT.lib``,          built (routed)
-                  ``_FF.lib``, one session per corner
-routed database,  ``final.odb``, ``final.def``, ``final.v``,   built
-netlist, SPEF     ``final.spef``
-GDS               ``final.gds``                                built
-ECO revision      ``eco709.odb``, ``eco709.def``,              built
-                  ``eco709.v``, ``eco709.spef``,
-                  ``eco709.gds``; the slice's views in
-                  ``build/xeng_slice/views_eco709/``; the
-                  top's first round leaves ``eco709_1.*``,
-                  which is not a view
-pin orders        ``pin_order.txt`` (``make pin-order``)       built
-================  ===========================================  ==============
+==========================  ===================================================
+file                        content
+==========================  ===================================================
+``<level>.gds``             routed layout; the top's holds the slices
+``<level>.lef``             abstract; the top's outline is the L (below)
+``<level>_SS.lib``,         timing model of each corner, functional mode, at
+``_TT.lib``, ``_FF.lib``    the revision's clock
+``<level>.v``               routed netlist without fill cells
+``<level>_SS.spef``,        sign-off's extraction of the routed layout, one
+``_TT.spef``, ``_FF.spef``  file a corner
+``<level>_func.sdc``,       constraints of each mode as the timer reads them
+``<level>_shift.sdc``       on the routed layout, with the revision's period
+                            and every port budget written out
+``pin_order.txt``           pins by edge, in order along each edge
+``signoff.txt``             verdict line and figures of the revision's sign-off
+==========================  ===================================================
 
-The slice's timing views are written from an SDC without
-``set_driving_cell``, because the timing model would otherwise count the
-driver into every arc. They come from the routed slice with extracted
-parasitics. The ECO revision (``make eco-revision``) keeps the base
-revision's ports, pins, outline and clock tree, so its views replace the
-base revision's one for one.
+The target stops when a sign-off report or extraction is missing, since it
+starts no sign-off run, and when a sign-off run read another layout or
+other slice views than those handed off, since the report keeps a hash of
+each input.
+
+The timing models come from the routed layout with sign-off's extraction of
+that corner, one session a corner, because with several corners loaded the
+fast view takes the slow clock-to-output. They are written from
+constraints without ``set_driving_cell``, since the model would otherwise
+count the clock port's driver into every arc. The top's models use the
+slice's views of the same revision. Some further points on the top's views:
+
+- The abstract describes the L. Its OVERLAP layer holds two rectangles that
+  cover the L exactly, and no layer is obstructed inside the notch. The
+  pins are the layout's own, and VDD and VSS are the M9 straps. The kit's
+  technology LEF has its OVERLAP layer commented out, so a tool that reads
+  it as it is drops the outline with a warning and sees the bounding
+  square, with the notch still free.
+- The models' setup and hold arcs carry the constraints' derates. Their
+  clock-to-output arcs carry none, and take the chip's derate where the
+  model is placed.
+- Each model is compared with the routed netlist's own port timing at SS
+  and FF, in a session of its own, at input slews of 0 and 40 ps and loads
+  of 10 and 40 fF, and must agree within ``HANDOFF_BOUND`` (5 ps). The
+  result stands in ``model_check.txt`` beside the views.
+- The resets' bound, a ``set_max_delay`` that ignores clock latency, cannot
+  stand in a model. The models hold the recovery checks of ``rst_n`` and
+  ``reg_rst_n`` instead, and the chip's constraints must bound the resets.
+- The netlists keep the tap cells, which are physical only and have no
+  timing view.
 
 Clocks and resets
 -----------------
@@ -58,34 +101,75 @@ the specification (35% on the sample streams, 50% on visibilities and
 ``trig_out``, 45% of ``reg_clk`` on the register port, 35% in shift). The
 chip's drivers are taken as ``BUFx4_ASAP7_75t_R`` and its loads as 10 fF.
 
-Floorplan and pins
-------------------
+Outline and pins
+----------------
 
-The top is a 526 um square whose north-east corner, from (341.9, 315.6) um,
-belongs to the link-layer PHY. Nothing of the core is drawn there, on any
-layer. The sample streams enter on the notch's two inner edges: streams 1
-and 0 on its west edge (from south to north), streams 2 and 3 on its south
-edge (from west to east). The visibility stream leaves on the south edge of
-the top logic, and the register port, trigger, clocks and resets are on
-its west edge. The pin order of each level is set by its floorplan script
+The top's bounding square has a side of 525.96 um. Its north-east corner,
+from (341.928, 315.630) um to the square's corner, belongs to the link-layer
+PHY, and nothing of the core is drawn there on any layer. The LEF gives the
+outline as an L of rectangles on its overlap layer, so a placer can put the
+PHY into the notch.
+
+================  ==========================================================
+side              pins
+================  ==========================================================
+notch, west edge  sample streams 1 and 0, from south to north
+notch, south      sample streams 2 and 3, from west to east
+edge
+south             visibility stream from the top logic, and some scan ports
+west              register port, ``trig_out``, clocks, resets, ``scan_en``,
+                  ``test_mode`` and the other scan ports
+================  ==========================================================
+
+The pin order of each level is set by its floorplan script
 (``flow/layout/floorplan_top.tcl`` and ``floorplan_slice.tcl``), which
-finds the ports by name.
+finds the ports by name, and is listed in the hand-off's pin order file.
+Signals route on M1 to M7 at the top and M1 to M6 in the slices.
 
-Signals route on M1 to M7 at the top and M1 to M6 in the slices. M8 and M9
-carry power, with VDD and VSS fed at bump sites every 50 um on each rail.
+Power
+-----
+
+VDD and VSS are a mesh on M8 and M9 (straps of 1.6 um, one of each rail in
+every 10 um), and the M9 straps are the block's supply pins. The grid is
+planned for bumps of 16 um every 50 um on each rail, with the VSS grid
+offset by half a pitch in both directions from the VDD grid (VDD at 12.5 um
++ 50 k um from the south-west corner).
+
+The core takes 2.5% of the chip's static drop budget: 0.5% inside a slice
+and 2.0% in the top's grid. The slice's figure is sign-off's (0.203%). For
+the top, the project's own analysis stands (1.22% on VDD, 1.69% on VSS,
+fed at the bump sites): sign-off's drop check loads each slice's power at a
+single node in its centre and reads 2.6%, which is listed as a fault of
+that check.
 
 Test
 ----
 
-There are 20 scan chains at the top's ports. Chains 0 to 15 run through the
-slices (chains 4k to 4k+3 through slice k), chains 16 to 18 through the
-top's ``clk`` registers and chain 19 through its ``reg_clk`` registers.
-Chains invert, because the kit's scan flop has only an inverted output.
+There are 20 scan chains at the top's ports, all mux-D and all inverting,
+because the kit's scan flop has only an inverted output:
 
-Known limits
-------------
+=============  ===========  =========================================
+chains         clock        flops per chain
+=============  ===========  =========================================
+0 to 15        ``clk``      3,715 (chains 4k to 4k+3 through slice k)
+16             ``clk``      2,128
+17, 18         ``clk``      2,127
+19             ``reg_clk``  75
+=============  ===========  =========================================
 
+Shift mode runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` at
+1.
+
+Open items
+----------
+
+- The top is SIGNOFF OPEN on the static drop check alone, as above.
+- The DRC deck runs on a sample of windows at each level (84 of 416 in the
+  slice, 562 of 2,809 at the top), so a fault outside the sample would not
+  show.
+- Timing through the memories rests on their typical-only views, derated
+  by 10%.
 - The ring holds 30 dumps, so a crossing at the largest delay (24 dumps)
   with the widest boxcar (8 dumps) finds the two oldest dumps of the lowest
   bands already overwritten.
-- Timing rests on the SRAMs' typical-only views, derated by 10%.
+- Six mutants survive the testbench, each argued in Aladfar-XENG test plan.
