@@ -134,6 +134,7 @@ write_stage $eco_stage
 write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/$eco_stage.v
 
 # PARASITICS
+extract_view_parasitics $eco_stage
 extract_stage $eco_stage
 foreach corner $corners {
   read_spef -corner $corner $build_dir/$eco_stage.spef

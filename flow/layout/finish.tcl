@@ -47,6 +47,7 @@ write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/final.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so both corners read the same file.
+extract_view_parasitics final
 extract_stage final
 foreach corner $corners {
   read_spef -corner $corner $build_dir/final.spef

@@ -16,3 +16,12 @@ proc extract_stage {stage} {
   exec {*}$::env(EXTRACTOR) -threads [thread_count] $::layout_dir/extract.tcl >& $::build_dir/${stage}_extract.log
   puts "parasitics: $::build_dir/$stage.spef extracted from $::build_dir/$stage.def"
 }
+
+# The slice's timing views keep the router's own extraction, on which the top's layout is built. Written
+# from OpenROAD's extraction, they moved arcs by up to 8.6 ps, and the top placed on them missed 735 ps by
+# 127 ps at placement and overflowed at global route.
+proc extract_view_parasitics {stage} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/${stage}_views.spef
+}

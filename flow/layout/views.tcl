@@ -23,10 +23,10 @@ if {$stage ni {floorplan grid place}} {
   set ::clock_tree_built 1
 }
 read_stage $stage
-if {[file exists $build_dir/$stage.spef]} {
-  read_spef $build_dir/$stage.spef
-} else {
+if {$stage in {floorplan grid place}} {
   estimate_parasitics -placement
+} else {
+  read_spef $build_dir/${stage}_views.spef
 }
 set_clock_latency -source 0 [all_clocks]
 
