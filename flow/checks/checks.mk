@@ -6,7 +6,7 @@ TOP_BLOCK_CHAINS = $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,{scan_i
 
 .PHONY: pin-order check-cells-slice check-cells-top check-utilization-slice check-channels-top \
 	check-floorplan-slice check-floorplan-top check-scan-slice check-scan-top check-memory-vias-slice \
-	check-memory-vias-top
+	check-memory-vias-top check-memory-supply-slice check-memory-supply-top
 
 # $(call layout_check,SCRIPT,DEF,LOG,SETTINGS) runs one check on a layout and shows its verdict lines.
 define layout_check
@@ -18,9 +18,9 @@ endef
 # LEVEL CHECKS
 checks: checks-slice checks-top
 checks-slice: check-cells-slice check-utilization-slice check-floorplan-slice check-scan-slice \
-	check-memory-vias-slice check-eco-rounds-xeng_slice
+	check-memory-vias-slice check-memory-supply-slice check-eco-rounds-xeng_slice
 checks-top: check-cells-top check-channels-top check-floorplan-top check-scan-top check-memory-vias-top \
-	check-eco-rounds-xeng_top
+	check-memory-supply-top check-bump-sources check-eco-rounds-xeng_top
 
 check-cells-slice: build/xeng_slice/synth.v $(xeng_slice_PLACED)
 	$(PYTHON) flow/checks/cell_mix.py build/xeng_slice/synth.v --top xeng_slice
@@ -58,11 +58,24 @@ check-memory-vias-slice: build/xeng_slice/final.def
 check-memory-vias-top: build/xeng_top/final.def $(XENG_SLICE_LEF)
 	$(call layout_check,memory_vias,$<,memory_vias_top,CHECK_LEFS="$(XENG_SLICE_LEF)" CHECK_CLEARANCE=$(MEMORY_VIA_CLEARANCE))
 
+# Supply vias left on each memory's M4 bars of each rail after those beside its pins are gone. A memory's
+# current crosses them in parallel. The largest memory in the settings draws 6 mW, 9.5 mA at 0.63 V, and
+# with the platform's 11.8 ohm a cut (5.9 ohm for a via of two cuts) 180 vias hold the drop across them to
+# 0.31 mV, a tenth of the slice's 0.5% share, the tighter of the two levels.
+MEMORY_SUPPLY_MIN_VIAS = 180
+
+check-memory-supply-slice: build/xeng_slice/final.def
+	$(call layout_check,memory_supply,$<,memory_supply_slice,CHECK_MIN_VIAS=$(MEMORY_SUPPLY_MIN_VIAS))
+
+check-memory-supply-top: build/xeng_top/final.def $(XENG_SLICE_LEF)
+	$(call layout_check,memory_supply,$<,memory_supply_top,CHECK_LEFS="$(XENG_SLICE_LEF)" CHECK_MIN_VIAS=$(MEMORY_SUPPLY_MIN_VIAS))
+
 # BAD INPUTS
 # Each check must fail on its case in tests/cases; a pass there fails this target.
 FAILING_CHECKS = check-fail-cells check-fail-utilization check-fail-channels check-fail-floorplan \
 	check-fail-floorplan-top check-fail-scan check-fail-slack check-fail-route \
-	check-fail-gate-copies check-fail-ir check-fail-memory-vias check-fail-eco-rounds
+	check-fail-gate-copies check-fail-ir check-fail-memory-vias check-fail-memory-supply check-fail-bump-sources \
+	check-fail-eco-rounds
 .PHONY: $(FAILING_CHECKS)
 checks-fail: $(FAILING_CHECKS)
 
@@ -110,6 +123,14 @@ check-eco-rounds-%: build/%/eco.odb build/%/$(ECO_STAGE).odb
 check-fail-eco-rounds:
 	$(call expect_failure,$(PYTHON) flow/checks/eco_rounds.py --level wide --share $(ECO_SHARE) --move $(ECO_MOVE) tests/cases/eco_round_wide.log,fail_eco_rounds_wide)
 	$(call expect_failure,$(PYTHON) flow/checks/eco_rounds.py --level far --share $(ECO_SHARE) --move $(ECO_MOVE) tests/cases/eco_round.log tests/cases/eco_round_far.log,fail_eco_rounds_far)
+
+# The slice's routed layout with every VDD via of one accumulator memory taken out.
+check-fail-memory-supply: build/xeng_slice/final.def
+	@mkdir -p $(CHECK_LOGS)
+	@CHECK_DEF=$< CUT_DEF=$(CHECK_LOGS)/memory_supply_cut.def $(PNR) tests/cases/memory_supply_cut.tcl \
+		> $(CHECK_LOGS)/memory_supply_cut.log 2>&1 || { tail -5 $(CHECK_LOGS)/memory_supply_cut.log; exit 1; }
+	$(call expect_failure,CHECK_DEF=$(CHECK_LOGS)/memory_supply_cut.def CHECK_MIN_VIAS=$(MEMORY_SUPPLY_MIN_VIAS) \
+		$(PNR) flow/checks/memory_supply.tcl,fail_memory_supply)
 
 check-fail-scan:
 	$(call expect_failure,CHECK_DEF=tests/cases/scan_broken.def CHECK_CHAINS="{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}" $(PNR) flow/checks/scan_chains.tcl,fail_scan)
@@ -174,3 +195,24 @@ check-ir-%: build/%/final.odb
 
 check-fail-ir:
 	$(call expect_failure,$(PYTHON) flow/checks/flow_ir.py --level xeng_top --limit 2.0 tests/cases/ir_high.log,check-fail-ir)
+
+# BUMP SOURCES
+# Sign-off's drop check is fed where the bumps that the finish stage placed meet the M9 straps, in both top
+# configurations, each 16 um pad as boxes along its strap. bump-sources writes them into the marked block of
+# each configuration, and check-bump-sources compares that block with the layout.
+BUMP_FILES = build/xeng_top/reports/final_bumps_VDD.loc build/xeng_top/reports/final_bumps_VSS.loc
+BUMP_CONFIGS = $(SIGNOFF_DIR)/xeng_top.toml $(SIGNOFF_DIR)/xeng_top-eco.toml
+bump_sources = $(PYTHON) flow/checks/bump_sources.py --settings flow/layout/xeng_top.tcl
+
+.PHONY: bump-sources check-bump-sources check-fail-bump-sources
+$(BUMP_FILES): build/xeng_top/final.odb ;
+
+bump-sources: $(BUMP_FILES) build/xeng_top/final.def
+	$(bump_sources) --def build/xeng_top/final.def $(addprefix --bumps ,$(BUMP_FILES)) $(BUMP_CONFIGS)
+
+check-bump-sources: $(BUMP_FILES) build/xeng_top/final.def
+	$(bump_sources) --check --def build/xeng_top/final.def $(addprefix --bumps ,$(BUMP_FILES)) $(BUMP_CONFIGS)
+
+check-fail-bump-sources:
+	$(call expect_failure,$(bump_sources) --check --def tests/cases/bump_straps.def --bumps tests/cases/bumps_VDD.loc \
+		--bumps tests/cases/bumps_VSS.loc tests/cases/bump_sources_moved.toml,fail_bump_sources)
