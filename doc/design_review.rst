@@ -213,3 +213,104 @@ Second review
        2, which now carries the interfaces of ``u_slice0`` and ``u_slice1``.
      - Top floorplan run, with the nets per channel cut counted and the
        floorplan check script holding the orientations.
+
+Closure review
+--------------
+
+Before the closing sign-off run, the sign-off configurations, the ECO
+scripts, the flow's parasitics and the records were checked once more
+against the requirements, each by a case that fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - After RTL freeze no check held the outline, so a larger die would
+       have passed sign-off.
+     - moderate
+     - Both locked limits hold the outline as a goal on ``die_area_um2``
+       (39,200 um2 for the slice, 276,640 um2 for the top's bounding
+       square).
+     - The goals check in all four sign-off configurations.
+   * - C2
+     - The ECO configurations' clock entry at 709 ps never binds, because
+       the included limits' entry for ``clk`` at 735 ps matches first. With
+       the mode's ``CLK_PERIOD`` dropped, the ECO revision would pass at
+       735 ps.
+     - serious
+     - The entry is gone, and a goal on ``period_ns`` (at most 0.709 ns)
+       holds the ECO clock in both ECO configurations.
+     - The goals check of ``xeng_slice-eco`` and ``xeng_top-eco``; a copy
+       of ``xeng_slice-eco`` at ``CLK_PERIOD`` = 735 fails it (run
+       ``goal-735``).
+   * - C3
+     - Sign-off's drop check fed the top over every M9 strap, which is
+       kinder than the bumps every 50 um that the floorplan plans. The own
+       check read 1.69% on VSS against 1.22% on VDD on the same mesh.
+     - moderate
+     - Both top configurations give the check sources where each 16 um
+       bump pad meets its strap, written from the layout. The VSS figure
+       comes from the bump lattice (88 VSS sites against 105, none within
+       37.5 um of an edge), not from the grid, which is left as it is.
+     - Runs ``drop-feed-1`` and ``drop-feed-2`` (runs/closure-checks.rst),
+       ``make checks`` (``check-bump-sources``) and its bad input.
+   * - C4
+     - An ECO round that moved a cell farther than 10 um only printed a
+       warning, and nothing added up the rounds of a level against the 3%
+       limit.
+     - moderate
+     - A round now stops before it writes its database when a cell moves
+       too far. The own check ``eco_rounds.py`` sums every round of each
+       level and revision.
+     - ``make checks`` (``check-eco-rounds-*``), and ``make checks-fail``
+       on a round over the share and one over the move.
+   * - C5
+     - The flow's final parasitics read the top's long channel nets 18 to
+       44 ps faster than sign-off's on the 50 worst endpoints, so the
+       flow's final slack (+41.1 ps against sign-off's +14.8 ps at 735 ps)
+       could not be trusted for decisions.
+     - moderate
+     - The finish stage and every ECO round extract with OpenROAD's
+       extractor, which sign-off runs, from the DEF that they wrote. The
+       router's extraction cut wires into pieces of about 50 ohms and put
+       half of each piece's coupling at either end, where sign-off keeps a
+       wire between vias as one resistor with its coupling at the far end.
+       The slice's timing views still read the router's extraction (arcs
+       up to 8.6 ps apart), because the top placed on views from the new
+       extraction missed 735 ps by 127 ps (layout trial 6).
+     - On copies of the routed layouts of ``signoff-5`` the SPEFs equal
+       sign-off's and every reported endpoint matches; the finish stage's
+       slack in the closing run.
+   * - C6
+     - The finish stage removes 204 supply vias beside memory pins in the
+       slice and 198 at the top, and nothing showed that every memory kept
+       enough supply.
+     - moderate
+     - At least 385 vias stay on a 256x64's bars of each rail, 770 on a
+       256x128 and 1,318 on a 256x256, against a floor of 180. The worst
+       memory drops 0.203% in the slice's sign-off run and 0.65% at the top.
+     - ``make checks`` (``check-memory-supply-*``), and its bad input with
+       one memory's VDD vias cut.
+   * - C7
+     - The specification planned 58,000 synthesized cells per slice and
+       28,000 at the top, and the pending list called the locked cells
+       ceilings a misstatement of the requirements.
+     - minor
+     - The cells limit is a ceiling at twice the planned size and stands.
+       The specification plans the measured size (45,806 and 17,720
+       synthesized, 55,267 and 30,452 placed), since the tile cannot grow
+       past 8 columns.
+     - The size check and the placement figures of the closing run.
+   * - C8
+     - The README's table mixed runs and gave no SLVT share for the top's
+       ECO revision.
+     - minor
+     - Every figure comes from the closing run or names its own, and the
+       table gives placed cells per level and in total.
+     - The README and the closing run's record.

@@ -136,11 +136,13 @@ offset by half a pitch in both directions from the VDD grid (VDD at 12.5 um
 + 50 k um from the south-west corner).
 
 The core takes 2.5% of the chip's static drop budget: 0.5% inside a slice
-and 2.0% in the top's grid. The slice's figure is sign-off's (0.203%). For
-the top, the project's own analysis stands (1.22% on VDD, 1.69% on VSS,
-fed at the bump sites): sign-off's drop check loads each slice's power at a
-single node in its centre and reads 2.6%, which is listed as a fault of
-that check.
+and 2.0% in the top's grid, which add. The slice's figure is sign-off's
+(0.203%). For the top the project's own analysis stands (1.22% on VDD,
+1.69% on VSS at SS, fed at the 16 um bump pads), since it spreads each
+slice's current over the slice's supply pins. Sign-off's drop check, fed
+at the same pads, puts each slice's 190 mA on a single node at its centre
+and reads 3.7% and 4.5% there (3.8% and 4.6% in the ECO revision), which is listed as a fault of that check;
+every other node of its analysis reads at most 1.5%.
 
 Test
 ----

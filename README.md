@@ -106,10 +106,11 @@ the tools, their versions and which one runs each step. Results go to
 | `make eco-revision` | the ECO rounds at 709 ps on both routed databases (one in the slice, two at the top), with GDS and the slice's views |
 | `make equiv` | equivalence of the last netlists with the RTL (`EQUIV_NETLIST_<level>=build/<level>/final_proof.v` for the routed ones) |
 | `make early` | the sign-off command's constraint and tap checks on the placed layouts |
-| `make checks checks-slack checks-route checks-ir` | utilization, channels, floorplan and scan targets, supply vias beside memory pins, stage slack, routing and static drop |
+| `make checks checks-slack checks-route checks-ir` | utilization, channels, floorplan and scan targets, supply vias beside memory pins, the ECO rounds' share and moves, stage slack, routing and static drop |
 | `make checks-fail` | each of those checks on its bad input in tests/cases |
 | `make xcheck assertions scan-shift flat-timing flat-timing-eco` | four-state reset check, trigger latency assertions, scan shift through every chain, flat timing across the levels in both revisions |
 | `make pin-order` | the pin list of each level for the hand-off |
+| `make handoff` | each revision's views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, sign-off verdict) in `build/handoff/base/` and `build/handoff/eco709/`, with a manifest; run after `make signoff` |
 
 `.ci/run` installs what it needs and runs `make ci`. The landing checks run
 the testbench, coverage and mutants at both levels beside the full-size
