@@ -41,6 +41,12 @@ signoff-5 slice      sign-off   +35.7      0        --         --       +6.1 FF 
 signoff-5 slice-eco  sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
 signoff-5 top-eco    sign-off   --         --       +16.1      0        +9.3 FF   --        0    --
 signoff-5 top        sign-off   +14.8      0        --         --       +10.6 FF  --        0    --
+layout-trial-6 top   global rt  -101.6     -2,342   -127.6     -9,613   +10.1 FF  5         --   --
+layout-trial-7 top   routed     0 (+14.7)  0        -11.3      -31.6    +10.6 FF  0         0    --
+release-1.0 slice    sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+release-1.0 top      sign-off   +14.8      0        --         --       +10.6 FF  --        0    4,783
+release-1.0 sl-eco   sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
+release-1.0 top-eco  sign-off   --         --       +16.1      0        +9.3 FF   --        0    4,789
 ===================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
@@ -56,3 +62,6 @@ Records:
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
 - ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone
 - ``signoff-5.rst``: the supply vias beside memory pins removed and the top's second ECO round, signed off whole in the clone of ``signoff-4``
+- ``extraction.rst``: the flow's final parasitics made equal to sign-off's, and layout trials 6 and 7
+- ``closure-checks.rst``: the ECO clock goal's failing run, the drop check fed at the bumps, and the memories' supply vias
+- ``release-1.0.rst``: release 1.0, built and signed off whole from a clean clone, with its hand-off

@@ -75,3 +75,12 @@ should. Run ``ci-trial-7`` at commit fddd039 passed 21 of 21 in 18 minutes.
 The last stop's landing run, at commit 70b508b, failed on ``function-slice``
 when the disk filled up (``OSError: [Errno 28] No space left on device``);
 old build folders of earlier runs were removed from ``/var/cache``.
+
+Run ``ci-trial-9`` at commit 55bdb46 passed 21 of 21 in 65 minutes, run at a
+lower priority beside run ``release-1.0``. ``make checks`` now sums the ECO
+rounds of each level, so the landing checks build both revisions with the
+sign-off parasitics that the rounds read, which took the layout checks from
+7 s to 43 minutes. The new checks on their bad inputs (ECO rounds over the
+share and the move, a memory with its VDD vias cut, a moved bump pad, a
+shifted model arc and an obstructed notch in the top's LEF) all failed as
+they should.
