@@ -385,8 +385,8 @@ kept for it.
 The ECO is a script on the base revision's routed database (``make
 eco-revision``): one round in the slice and two at the top. A round reads
 the parasitics that the sign-off command's own extraction gives for the
-layout it starts from, which read long top-level nets up to 40 ps slower
-than the flow's extraction, and reads the port budgets again on them. It
+layout it starts from (the flow's own final extraction now equals it), and
+reads the port budgets again on them. It
 repairs setup at 709 ps to its margin and hold misses, with sizing,
 threshold swaps and buffers only, legalizes only the cells it changed
 within 10 um, and routes their nets again. The slice's round works to
@@ -397,7 +397,9 @@ on the sign-off command's extraction of that layout, and works to 15 ps.
 The last round writes ``eco709`` beside the base revision's ``final``
 database, with its own GDS, and the slice's round writes the views that
 the top's rounds and sign-off read. Each round prints how many instances
-it touched. The ECO
+it touched, and stops without writing its database when a cell moves
+farther than 10 um; ``make checks`` sums the rounds of each level against
+the limits. The ECO
 revision's sign-off configurations (``xeng_slice-eco``, ``xeng_top-eco``)
 include the same limits, time ``clk`` at 709 ps and freeze ports, logic,
 clock tree, pins, pin order and outline against the base revision.
