@@ -8,8 +8,9 @@ at a lower priority from another clean clone of the same commit
 (``ci-trial-9``, 21 of 21 passed in 65 minutes).
 
 The layout flow gives the DEFs of ``signoff-5`` byte for byte, at both levels
-and in both revisions (the same SHA-256), and the slice's views are equal
-too. What changed since ``signoff-5`` is the flow's final extraction
+and in both revisions (the same SHA-256). The slice's views were compared
+with those of ``signoff-5`` in layout trial 7 only, where they were equal;
+this run's views were not compared. What changed since ``signoff-5`` is the flow's final extraction
 (OpenROAD's, as sign-off's), the top's drop check fed at the bump pads, the
 goals on the outline and on the ECO clock, and the own checks of the ECO
 rounds, the memories' supply vias and the bump sources.

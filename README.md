@@ -49,7 +49,8 @@ Open:
 - The top's static drop check. Fed at the 16 um bump pads, sign-off reads
   3.74% on VDD and 4.46% on VSS (3.82% and 4.56% in the ECO revision) at
   the single node at each slice's centre where it puts that slice's
-  190 mA, and at most 1.5% everywhere else, against 2.0%. This is listed
+  190 mA, against 2.0%; every other node read at most 1.5% in run
+  `drop-feed-2` on the same layout and sources. This is listed
   as a fault of the command (`tool:` rows in
   [signoff/pending](signoff/pending)), and `make checks-ir` stands in:
   the flow's own analysis, which spreads each slice's current over its
@@ -76,7 +77,7 @@ Open:
 | instances touched by the ECO rounds (sum of rounds, `make checks`) | <= 3%, moves <= 10 um | 23 resized (0.04%), no move | 160 resized (0.36%), farthest 1.67 um | release-1.0 |
 | instances changed, ECO revision against base (sign-off's frozen check) | -- | 23 resized, 0 moved | 158 resized, 24 of them moved (0.40%) | release-1.0 |
 | final flow slack against sign-off, top at 735 ps | a few ps | -- | +14.7 ps against +14.8 ps | release-1.0 |
-| static IR drop, sign-off (top fed at the bump pads) | 0.5% slice, 2.0% top | 0.203% (0.207% ECO) | 4.46% (4.56% ECO) at the slice nodes, tool fault, listed; 1.45% elsewhere | release-1.0 |
+| static IR drop, sign-off (top fed at the bump pads) | 0.5% slice, 2.0% top | 0.203% (0.207% ECO) | 4.46% (4.56% ECO) at the slice nodes, tool fault, listed; at most 1.45% (1.48% ECO) at other nodes in drop-feed-2, same layout and sources | release-1.0 |
 | static IR drop, flow's own check (top fed at the bump pads) | 0.5% slice, 2.0% top | 0.24% | 1.69% | release-1.0 |
 | DRC markers beyond a stock block, sampled windows | 0 | 0 | 0 | release-1.0 |
 | router violations | 0 | 0 | 0 | release-1.0 |
