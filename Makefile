@@ -22,9 +22,12 @@ TOP_RTL = $(SLICE_RTL) $(call packages_first,$(wildcard rtl/top/*.sv))
 # LEVELS
 LEVELS = xeng_slice xeng_top
 
-# The ECO revision raises clk from 735 ps to 709 ps by a round on each level's routed database.
+# The ECO revision raises clk from 735 ps to 709 ps by a round on each level's routed database, and the
+# speed grade to 690 ps by rounds on the ECO revision's.
 ECO_PERIOD ?= 709
 ECO_STAGE ?= eco709
+SPEED_PERIOD ?= 690
+SPEED_STAGE ?= eco690
 xeng_slice_RTL = $(SLICE_RTL)
 xeng_slice_MEMORIES = fakeram_256x64 fakeram_256x128
 xeng_slice_BLACKBOXES =
@@ -290,14 +293,18 @@ flat_env = FLAT_SLICE_NETLIST=build/xeng_slice/$(FLAT_STAGE).v FLAT_TOP_NETLIST=
 	FLAT_SLICE_SPEF=build/xeng_slice/$(FLAT_STAGE).spef FLAT_TOP_SPEF=build/xeng_top/$(FLAT_STAGE).spef \
 	CLK_PERIOD=$(FLAT_PERIOD)
 
-.PHONY: flat-timing flat-timing-fail flat-timing-eco
+.PHONY: flat-timing flat-timing-fail flat-timing-eco flat-timing-eco690
 
-# The ECO revision at its own clock, on its own netlists and slice views. make does not pass its -o
+# Each ECO revision at its own clock, on its own netlists and slice views. make does not pass its -o
 # options to an inner make, so KEEP_OLD carries them (make signoff sets it for its check steps).
 KEEP_OLD ?=
 flat-timing-eco:
 	@$(MAKE) --no-print-directory $(KEEP_OLD) flat-timing FLAT_STAGE=$(ECO_STAGE) FLAT_VIEWS=build/xeng_slice/views_$(ECO_STAGE) \
 		FLAT_PERIOD=$(ECO_PERIOD) FLAT_DIR=build/flat_$(ECO_STAGE)
+
+flat-timing-eco690:
+	@$(MAKE) --no-print-directory $(KEEP_OLD) flat-timing FLAT_STAGE=$(SPEED_STAGE) FLAT_VIEWS=build/xeng_slice/views_$(SPEED_STAGE) \
+		FLAT_PERIOD=$(SPEED_PERIOD) FLAT_DIR=build/flat_$(SPEED_STAGE)
 
 flat-timing: $(flat_inputs) flow/checks/flat_timing.tcl
 	@mkdir -p $(FLAT_DIR)
@@ -327,14 +334,16 @@ flat-timing-fail: $(flat_inputs) flow/checks/flat_timing.tcl
 # configuration reads. Each sign-off configuration then runs whole, one at a time, and the project's own
 # checks follow. A failing step does not stop the steps after it, and a layout stage that failed is not
 # tried again by the later steps. A new layout target goes into SIGNOFF_LAYOUTS.
-# The ECO revision's configurations (LEVEL-eco) follow the base revision's.
-SIGNOFF_LAYOUTS ?= gds-slice views-slice eco-slice gds-top eco-top eco-revision
-SIGNOFF_OWN ?= xcheck scan-shift flat-timing flat-timing-eco checks checks-slack checks-slack-eco checks-route \
-	checks-ir
-SIGNOFF_CONFIGS = $(LEVELS) $(addsuffix -eco,$(LEVELS))
+# The ECO revision's configurations (LEVEL-eco) follow the base revision's, and the speed grade's
+# (LEVEL-eco690) come last.
+SIGNOFF_LAYOUTS ?= gds-slice views-slice eco-slice gds-top eco-top eco-revision speed-revision
+SIGNOFF_OWN ?= xcheck scan-shift flat-timing flat-timing-eco flat-timing-eco690 checks checks-eco checks-cells-routed \
+	checks-slack checks-slack-eco checks-slack-eco690 checks-route checks-ir checks-ir-eco
+SIGNOFF_CONFIGS = $(LEVELS) $(addsuffix -eco,$(LEVELS)) $(addsuffix -$(SPEED_STAGE),$(LEVELS))
 SIGNOFF_STEPS = signoff-layouts $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN)
 signoff_kept = synth.v floorplan.odb grid.odb place.odb cts.odb groute.odb route.odb final.odb eco.odb final.gds \
-	$(ECO_STAGE)_1.odb $(ECO_STAGE)_1.gds $(ECO_STAGE).odb $(ECO_STAGE).gds
+	$(ECO_STAGE)_1.odb $(ECO_STAGE)_1.gds $(ECO_STAGE).odb $(ECO_STAGE).gds $(SPEED_STAGE)_1.odb $(SPEED_STAGE).odb \
+	$(SPEED_STAGE).gds
 signoff_keep = $(foreach level,$(LEVELS),$(foreach file,$(signoff_kept),-o build/$(level)/$(file)))
 
 .PHONY: signoff signoff-layouts $(addprefix signoff-,$(SIGNOFF_CONFIGS))

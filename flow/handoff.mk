@@ -5,7 +5,7 @@
 HANDOFF_DIR ?= build/handoff
 # Largest difference in ps allowed between the top's model and its netlist.
 HANDOFF_BOUND ?= 5
-HANDOFF_REVISIONS = base $(ECO_STAGE)
+HANDOFF_REVISIONS = base $(ECO_STAGE) $(SPEED_STAGE)
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_COMPARED = SS FF
 SIGNOFF_OUT ?= build/signoff
@@ -22,6 +22,11 @@ handoff_period_$(ECO_STAGE) = $(ECO_PERIOD)
 handoff_config_$(ECO_STAGE) = -eco
 handoff_slice_views_$(ECO_STAGE) = $(SLICE_ECO_VIEWS)
 handoff_top_views_$(ECO_STAGE) = $(TOP_DIR)/views_$(ECO_STAGE)
+handoff_stage_$(SPEED_STAGE) = $(SPEED_STAGE)
+handoff_period_$(SPEED_STAGE) = $(SPEED_PERIOD)
+handoff_config_$(SPEED_STAGE) = -$(SPEED_STAGE)
+handoff_slice_views_$(SPEED_STAGE) = $(SLICE_SPEED_VIEWS)
+handoff_top_views_$(SPEED_STAGE) = $(TOP_DIR)/views_$(SPEED_STAGE)
 
 handoff_notch = $$(sed -n 's/.*notch from x \([0-9.]*\) and y \([0-9.]*\).*/\1,\2/p' $(TOP_DIR)/floorplan.log)
 handoff_copy = cp $< $@.part && mv $@.part $@

@@ -238,3 +238,43 @@ $(eval $(call slice_gds,$(ECO_STAGE),gds_$(ECO_STAGE).log))
 # The top's database holds the base revision's slice abstract, whose pins and outline the round keeps.
 $(eval $(call top_gds,$(ECO_STAGE),$(ECO_STAGE),$(SLICE_ECO_VIEWS),gds_$(ECO_STAGE).log))
 $(eval $(call top_gds,$(TOP_ECO_FIRST),$(ECO_STAGE),$(SLICE_ECO_VIEWS),gds_$(TOP_ECO_FIRST).log))
+
+# SPEED GRADE
+# The 690 ps revision (SPEED_STAGE at SPEED_PERIOD) starts from the 709 ps revision's routed databases,
+# whose rounds count against its share. Its rounds read OpenROAD's extraction of the layout that they start
+# from, the one that sign-off reads, and the slice's views read the same extraction of the slice's round.
+SLICE_SPEED_VIEWS := $(SLICE_DIR)/views_$(SPEED_STAGE)
+TOP_SPEED_FIRST := $(SPEED_STAGE)_1
+speed_env = CLK_PERIOD=$(SPEED_PERIOD) ECO_STAGE=$(1) ECO_FROM=$(2) CORNERS="$(ROUTE_CORNERS)"
+speed_inputs = $(LAYOUT_DIR)/eco.tcl $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl $(call layout_hooks,eco)
+
+.PHONY: speed-revision speed-revision-slice speed-revision-top
+
+speed-revision: speed-revision-slice speed-revision-top
+speed-revision-slice: $(SLICE_DIR)/$(SPEED_STAGE).gds $(SLICE_SPEED_VIEWS)/xeng_slice.lef $(SLICE_SPEED_VIEWS)/xeng_slice_SS.lib \
+  $(SLICE_SPEED_VIEWS)/xeng_slice_TT.lib $(SLICE_SPEED_VIEWS)/xeng_slice_FF.lib
+speed-revision-top: $(TOP_DIR)/$(SPEED_STAGE).gds
+
+$(SLICE_DIR)/$(SPEED_STAGE).odb: $(SLICE_DIR)/$(ECO_STAGE).odb $(SLICE_DIR)/$(ECO_STAGE).spef $(SLICE_SDC) $(speed_inputs) \
+  $(slice_settings)
+	$(call run_stage,$(slice_env) $(call speed_env,$(SPEED_STAGE),$(ECO_STAGE)),$(LAYOUT_DIR)/eco.tcl,$(SLICE_DIR)/$(SPEED_STAGE).log)
+
+$(eval $(call slice_views,$(SLICE_SPEED_VIEWS),$(SPEED_STAGE),CLK_PERIOD=$(SPEED_PERIOD) VIEWS_DIR=$(SLICE_SPEED_VIEWS),$(SLICE_DIR)/views_$(SPEED_STAGE)_))
+$(SLICE_SPEED_VIEWS)/xeng_slice_SS.lib $(SLICE_SPEED_VIEWS)/xeng_slice_TT.lib $(SLICE_SPEED_VIEWS)/xeng_slice_FF.lib: \
+  $(SLICE_DIR)/$(SPEED_STAGE).spef
+
+# The top takes two rounds on the slice's new views, the second on the first round's layout.
+top_speed_inputs = $(SLICE_SPEED_VIEWS)/xeng_slice_SS.lib $(SLICE_SPEED_VIEWS)/xeng_slice_FF.lib \
+  $(SLICE_SPEED_VIEWS)/xeng_slice.lef $(TOP_SDC) $(speed_inputs) $(top_settings)
+
+$(TOP_DIR)/$(TOP_SPEED_FIRST).odb: $(TOP_DIR)/$(ECO_STAGE).odb $(TOP_DIR)/$(ECO_STAGE).spef $(top_speed_inputs)
+	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_SPEED_VIEWS) $(call speed_env,$(TOP_SPEED_FIRST),$(ECO_STAGE)),$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(TOP_SPEED_FIRST).log)
+
+$(TOP_DIR)/$(SPEED_STAGE).odb: $(TOP_DIR)/$(TOP_SPEED_FIRST).odb $(top_speed_inputs)
+	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_SPEED_VIEWS) $(call speed_env,$(SPEED_STAGE),$(TOP_SPEED_FIRST)),$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(SPEED_STAGE).log)
+
+$(foreach level_dir,$(SLICE_DIR) $(TOP_DIR),$(foreach file,def v spef,$(eval $(level_dir)/$(SPEED_STAGE).$(file): $(level_dir)/$(SPEED_STAGE).odb ;)))
+$(foreach file,def v spef,$(eval $(TOP_DIR)/$(TOP_SPEED_FIRST).$(file): $(TOP_DIR)/$(TOP_SPEED_FIRST).odb ;))
+
+$(eval $(call slice_gds,$(SPEED_STAGE),gds_$(SPEED_STAGE).log))
+$(eval $(call top_gds,$(SPEED_STAGE),$(SPEED_STAGE),$(SLICE_SPEED_VIEWS),gds_$(SPEED_STAGE).log))

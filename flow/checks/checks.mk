@@ -17,10 +17,10 @@ endef
 
 # LEVEL CHECKS
 checks: checks-slice checks-top
-checks-slice: check-cells-slice check-utilization-slice check-floorplan-slice check-scan-slice \
-	check-memory-vias-slice check-memory-supply-slice check-eco-rounds-xeng_slice
-checks-top: check-cells-top check-channels-top check-floorplan-top check-scan-top check-memory-vias-top \
-	check-memory-supply-top check-bump-sources check-eco-rounds-xeng_top
+checks-slice: check-cells-slice check-cells-xeng_slice-final check-utilization-slice check-floorplan-slice \
+	check-scan-slice check-memory-vias-slice check-memory-supply-slice
+checks-top: check-cells-top check-cells-xeng_top-final check-channels-top check-floorplan-top check-scan-top \
+	check-memory-vias-top check-memory-supply-top check-bump-sources
 
 check-cells-slice: build/xeng_slice/synth.v $(xeng_slice_PLACED)
 	$(PYTHON) flow/checks/cell_mix.py build/xeng_slice/synth.v --top xeng_slice
@@ -108,21 +108,41 @@ check-fail-memory-vias: build/xeng_slice/route.def
 
 # ECO ROUNDS
 # Every round of a revision on a level counts against the specification's ECO limits: 3% of the level's
-# instances in total, and 10 um for any move. The base revision's round and the ECO revision's rounds are
-# summed apart, each from the routed layout that it starts on.
+# instances in total, and 10 um for any move. The base revision's round and each ECO revision's rounds are
+# summed apart, from the base revision's routed layout on. The speed grade starts from the 709 ps
+# revision, so its sum holds those rounds too. The rounds are built by make signoff, not by the landing
+# checks.
 ECO_SHARE = 3
 ECO_MOVE = 10
 ECO_ROUNDS_xeng_slice = $(ECO_STAGE)
 ECO_ROUNDS_xeng_top = $(ECO_STAGE)_1 $(ECO_STAGE)
+SPEED_ROUNDS_xeng_slice = $(ECO_ROUNDS_xeng_slice) $(SPEED_STAGE)
+SPEED_ROUNDS_xeng_top = $(ECO_ROUNDS_xeng_top) $(TOP_SPEED_FIRST) $(SPEED_STAGE)
+eco_rounds = $(PYTHON) flow/checks/eco_rounds.py --share $(ECO_SHARE) --move $(ECO_MOVE)
 
-check-eco-rounds-%: build/%/eco.odb build/%/$(ECO_STAGE).odb
-	$(PYTHON) flow/checks/eco_rounds.py --level $* --share $(ECO_SHARE) --move $(ECO_MOVE) build/$*/eco.log
-	$(PYTHON) flow/checks/eco_rounds.py --level $*-$(ECO_STAGE) --share $(ECO_SHARE) --move $(ECO_MOVE) \
-		$(foreach round,$(ECO_ROUNDS_$*),build/$*/$(round).log)
+.PHONY: checks-eco
+checks-eco: check-eco-rounds-xeng_slice check-eco-rounds-xeng_top
+
+check-eco-rounds-%: build/%/eco.odb build/%/$(ECO_STAGE).odb build/%/$(SPEED_STAGE).odb
+	$(eco_rounds) --level $* build/$*/eco.log
+	$(eco_rounds) --level $*-$(ECO_STAGE) $(foreach round,$(ECO_ROUNDS_$*),build/$*/$(round).log)
+	$(eco_rounds) --level $*-$(SPEED_STAGE) $(foreach round,$(SPEED_ROUNDS_$*),build/$*/$(round).log)
 
 check-fail-eco-rounds:
-	$(call expect_failure,$(PYTHON) flow/checks/eco_rounds.py --level wide --share $(ECO_SHARE) --move $(ECO_MOVE) tests/cases/eco_round_wide.log,fail_eco_rounds_wide)
-	$(call expect_failure,$(PYTHON) flow/checks/eco_rounds.py --level far --share $(ECO_SHARE) --move $(ECO_MOVE) tests/cases/eco_round.log tests/cases/eco_round_far.log,fail_eco_rounds_far)
+	$(call expect_failure,$(eco_rounds) --level wide tests/cases/eco_round_wide.log,fail_eco_rounds_wide)
+	$(call expect_failure,$(eco_rounds) --level far tests/cases/eco_round.log tests/cases/eco_round_far.log,fail_eco_rounds_far)
+
+# THRESHOLD MIX OF EACH REVISION
+# The specification's SLVT share is held on each revision's routed layout, the base revision's in the
+# landing checks too.
+.PHONY: checks-cells-routed
+checks-cells-routed: $(foreach level,$(LEVELS),$(foreach stage,final $(ECO_STAGE) $(SPEED_STAGE),check-cells-$(level)-$(stage)))
+
+define routed_cells_rule
+check-cells-$(1)-$(2): build/$(1)/$(2).def
+	$$(PYTHON) flow/checks/cell_mix.py $$<
+endef
+$(foreach level,$(LEVELS),$(foreach stage,final $(ECO_STAGE) $(SPEED_STAGE),$(eval $(call routed_cells_rule,$(level),$(stage)))))
 
 # The slice's routed layout with every VDD via of one accumulator memory taken out.
 check-fail-memory-supply: build/xeng_slice/final.def
@@ -142,11 +162,15 @@ check-slack-%: build/%/place.log
 
 checks-slack: check-slack-xeng_slice check-slack-xeng_top
 
-# The ECO revision's round at its own clock.
+# Each ECO revision's last round at its own clock.
 checks-slack-eco: check-slack-eco-xeng_slice check-slack-eco-xeng_top
+checks-slack-eco690: check-slack-eco690-xeng_slice check-slack-eco690-xeng_top
 
 check-slack-eco-%: build/%/$(ECO_STAGE).odb
 	$(PYTHON) flow/checks/flow_slack.py --level $* --period $(ECO_PERIOD) build/$*/$(ECO_STAGE).log
+
+check-slack-eco690-%: build/%/$(SPEED_STAGE).odb
+	$(PYTHON) flow/checks/flow_slack.py --level $* --period $(SPEED_PERIOD) build/$*/$(SPEED_STAGE).log
 
 check-fail-slack:
 	$(call expect_failure,$(PYTHON) flow/checks/flow_slack.py --level xeng_top --pending tests/cases/pending_empty tests/cases/place_negative.log,check-fail-slack)
@@ -193,6 +217,17 @@ checks-ir: check-ir-xeng_slice check-ir-xeng_top
 check-ir-%: build/%/final.odb
 	$(PYTHON) flow/checks/flow_ir.py --level $* --limit $(IR_LIMIT_$*) build/$*/finish.log
 
+# Each ECO revision's last round analyses the drop of its own layout at its own clock, with the slice's
+# power from the slice's views of the same revision.
+.PHONY: checks-ir-eco
+checks-ir-eco: $(foreach level,$(LEVELS),$(foreach stage,$(ECO_STAGE) $(SPEED_STAGE),check-ir-$(level)-$(stage)))
+
+define revision_ir_rule
+check-ir-$(1)-$(2): build/$(1)/$(2).odb
+	$$(PYTHON) flow/checks/flow_ir.py --level $(1)-$(2) --limit $$(IR_LIMIT_$(1)) build/$(1)/$(2).log
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(ECO_STAGE) $(SPEED_STAGE),$(eval $(call revision_ir_rule,$(level),$(stage)))))
+
 check-fail-ir:
 	$(call expect_failure,$(PYTHON) flow/checks/flow_ir.py --level xeng_top --limit 2.0 tests/cases/ir_high.log,check-fail-ir)
 
@@ -201,7 +236,7 @@ check-fail-ir:
 # configurations, each 16 um pad as boxes along its strap. bump-sources writes them into the marked block of
 # each configuration, and check-bump-sources compares that block with the layout.
 BUMP_FILES = build/xeng_top/reports/final_bumps_VDD.loc build/xeng_top/reports/final_bumps_VSS.loc
-BUMP_CONFIGS = $(SIGNOFF_DIR)/xeng_top.toml $(SIGNOFF_DIR)/xeng_top-eco.toml
+BUMP_CONFIGS = $(SIGNOFF_DIR)/xeng_top.toml $(SIGNOFF_DIR)/xeng_top-eco.toml $(SIGNOFF_DIR)/xeng_top-eco690.toml
 bump_sources = $(PYTHON) flow/checks/bump_sources.py --settings flow/layout/xeng_top.tcl
 
 .PHONY: bump-sources check-bump-sources check-fail-bump-sources

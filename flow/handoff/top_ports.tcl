@@ -4,18 +4,8 @@ set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
 # CONSTRAINTS
-# The netlist is timed from ideal ports, whatever the model's session took: the constraints are read
-# without set_driving_cell, and each input gets a set slew below.
-set original [open $::env(SDC_FILE)]
-set filtered [open $views_dir/ports_$corner.sdc w]
-foreach line [split [read $original] \n] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $filtered $line
-  }
-}
-close $original
-close $filtered
-set ::env(SDC_FILE) $views_dir/ports_$corner.sdc
+# The netlist is timed from ideal ports, as the model is: each input gets a set slew below.
+drop_driving_cells $views_dir/ports_$corner.sdc
 
 # ROUTED LAYOUT
 # The same layout and extraction as the model's session, with the tree's clocks propagated from a

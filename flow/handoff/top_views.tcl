@@ -4,18 +4,7 @@ set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
 # CONSTRAINTS
-# As for the slice's views, the model is written from the constraints without set_driving_cell, because
-# the driving cell of the clock ports would be counted into every arc.
-set original [open $::env(SDC_FILE)]
-set filtered [open $views_dir/views_$corner.sdc w]
-foreach line [split [read $original] \n] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $filtered $line
-  }
-}
-close $original
-close $filtered
-set ::env(SDC_FILE) $views_dir/views_$corner.sdc
+drop_driving_cells $views_dir/views_$corner.sdc
 
 # ROUTED LAYOUT
 # Sign-off's extraction of this corner, the one handed off beside the views.

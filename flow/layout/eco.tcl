@@ -22,8 +22,9 @@ foreach corner $corners {
 refresh_port_budgets
 
 # ROUND
-# The base revision's round writes eco.odb at 735 ps from the routed database, and the ECO revision's
-# rounds at 709 ps end in eco709.odb. Each round takes the margins of the stage that it writes.
+# The base revision's round writes eco.odb at 735 ps from the routed database, the ECO revision's rounds
+# at 709 ps end in eco709.odb and the speed grade's at 690 ps in eco690.odb. Each round takes the margins
+# of the stage that it writes.
 set eco_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : [lindex $report_periods 0]}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 if {[info exists ${eco_stage}_setup_margin]} {
@@ -39,6 +40,15 @@ remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# PORT BUDGETS OF THE ROUND
+# A round with an output share in the settings repairs the paths to the level's outputs against that share
+# of the period in place of the constraints' own, so that the level above gains the difference on the
+# paths that leave here. Sign-off and the reports after the round keep the constraints' share.
+if {[info exists ${eco_stage}_output_share]} {
+  set_output_delay {*}[at_mean_arrival clk] -max [expr {[set ${eco_stage}_output_share] * $eco_period}] [all_outputs]
+  puts [format "eco: outputs repaired against %.0f%% of the period" [expr {100.0 * [set ${eco_stage}_output_share]}]]
 }
 
 # REPAIR
@@ -146,3 +156,4 @@ report_route_violations $reports/${eco_stage}_drc.rpt
 report_timing_at ${eco_stage}_after $eco_period
 report_stage $eco_stage
 report_clock_tree $eco_stage
+report_ir_drop $eco_stage

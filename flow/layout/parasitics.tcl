@@ -17,10 +17,14 @@ proc extract_stage {stage} {
   puts "parasitics: $::build_dir/$stage.spef extracted from $::build_dir/$stage.def"
 }
 
-# The slice's timing views keep the router's own extraction, on which the top's layout is built. Written
-# from OpenROAD's extraction, they moved arcs by up to 8.6 ps, and the top placed on them missed 735 ps by
-# 127 ps at placement and overflowed at global route.
+# The slice's timing views of the base and 709 ps revisions keep the router's own extraction, on which the
+# top's layout is built. Written from OpenROAD's extraction, they moved arcs by up to 8.6 ps, and the top
+# placed on them missed 735 ps by 127 ps at placement and overflowed at global route. Only the stages in
+# router_view_stages write it.
 proc extract_view_parasitics {stage} {
+  if {$stage ni $::router_view_stages} {
+    return
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build_dir/${stage}_views.spef

@@ -177,6 +177,22 @@ proc pull_port_registers {} {
   return $moved
 }
 
+# Timing models, and the port timing that a model is compared with, are written from the constraints
+# without set_driving_cell, because the driving cell of the clock port would be counted into every arc.
+# The copy stands in for the constraints from then on.
+proc drop_driving_cells {copy} {
+  set original [open $::env(SDC_FILE)]
+  set filtered [open $copy w]
+  foreach line [split [read $original] \n] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+      puts $filtered $line
+    }
+  }
+  close $original
+  close $filtered
+  set ::env(SDC_FILE) $copy
+}
+
 proc write_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def

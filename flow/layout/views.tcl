@@ -4,29 +4,22 @@ set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$buil
 file mkdir $views_dir
 
 # CONSTRAINTS
-# The model is written from the constraints without set_driving_cell, because the driving cell of the
-# clock port would be counted into every arc.
-set original [open $::env(SDC_FILE)]
-set filtered [open $views_dir/views.sdc w]
-foreach line [split [read $original] \n] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $filtered $line
-  }
-}
-close $original
-close $filtered
-set ::env(SDC_FILE) $views_dir/views.sdc
+drop_driving_cells $views_dir/views.sdc
 
 # Views of a layout with its tree take the clock latency of the tree, and those of the routed layout its
-# extracted wires.
+# extracted wires: the router's for the stages in router_view_stages, else OpenROAD's, as sign-off's.
 if {$stage ni {floorplan grid place}} {
   set ::clock_tree_built 1
 }
 read_stage $stage
 if {$stage in {floorplan grid place}} {
   estimate_parasitics -placement
-} else {
+} elseif {[info exists ::env(VIEWS_SPEF)]} {
+  read_spef $::env(VIEWS_SPEF)
+} elseif {$stage in $router_view_stages} {
   read_spef $build_dir/${stage}_views.spef
+} else {
+  read_spef $build_dir/$stage.spef
 }
 set_clock_latency -source 0 [all_clocks]
 

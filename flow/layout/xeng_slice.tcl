@@ -93,7 +93,18 @@ set eco_setup_margin 0
 set eco_hold_margin 0
 set eco709_setup_margin 20
 set eco709_hold_margin 0
+# The 690 ps round starts from the 709 ps layout. Its paths are the tile's accumulators, whose delay is in
+# the cells, so it sizes and swaps thresholds, at an area price that lets it reach its margin. The top's
+# worst paths at 690 ps leave the slices through an RVT flop and two small buffers, about 190 ps after the
+# clock against a budget of 345, so the round repairs the outputs against 65% of the period and the top's
+# channel paths gain what it takes off.
+set eco690_setup_margin 20
+set eco690_hold_margin 6                  ;# the hold that the slice had before the round
+set eco690_area_per_period 20
+set eco690_output_share 0.65
 set eco_max_move 10                     ;# um
+# Stages whose timing views read the router's extraction. Later revisions read OpenROAD's.
+set router_view_stages {final eco709}
 
 # PICTURE
 set picture_width 1600                 ;# cells of 0.27 um stay visible

@@ -120,7 +120,18 @@ set eco709_1_setup_margin 40
 set eco709_1_hold_margin 0
 set eco709_setup_margin 15
 set eco709_hold_margin 0
+# The 690 ps rounds start from the 709 ps layout and read the slice's 690 ps views. Their paths run over the
+# channel nets from the slices to the links, where the 709 ps rounds stopped short because the repair
+# priced area over slack. They take a higher area price, so that they can buffer these nets.
+set eco690_1_setup_margin 20
+set eco690_1_hold_margin 0
+set eco690_1_area_per_period 20
+set eco690_setup_margin 15
+set eco690_hold_margin 0
+set eco690_area_per_period 20
 set eco_max_move 10                     ;# um
+# No view of the top reads the router's extraction.
+set router_view_stages {}
 
 # PICTURE
 set picture_width 3000                 ;# cells of 0.27 um stay visible
