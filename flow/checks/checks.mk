@@ -110,8 +110,9 @@ check-fail-memory-vias: build/xeng_slice/route.def
 # Every round of a revision on a level counts against the specification's ECO limits: 3% of the level's
 # instances in total, and 10 um for any move. The base revision's round and each ECO revision's rounds are
 # summed apart, from the base revision's routed layout on. The speed grade starts from the 709 ps
-# revision, so its sum holds those rounds too. The rounds are built by make signoff, not by the landing
-# checks.
+# revision, so its sum holds those rounds too. Each round bounds only its own moves, so each revision's
+# last layout is also held to 10 um from the base revision's. The rounds are built by make signoff, not
+# by the landing checks.
 ECO_SHARE = 3
 ECO_MOVE = 10
 ECO_ROUNDS_xeng_slice = $(ECO_STAGE)
@@ -119,6 +120,7 @@ ECO_ROUNDS_xeng_top = $(ECO_STAGE)_1 $(ECO_STAGE)
 SPEED_ROUNDS_xeng_slice = $(ECO_ROUNDS_xeng_slice) $(SPEED_STAGE)
 SPEED_ROUNDS_xeng_top = $(ECO_ROUNDS_xeng_top) $(TOP_SPEED_FIRST) $(SPEED_STAGE)
 eco_rounds = $(PYTHON) flow/checks/eco_rounds.py --share $(ECO_SHARE) --move $(ECO_MOVE)
+eco_moves = $(PYTHON) flow/checks/eco_moves.py --move $(ECO_MOVE)
 
 .PHONY: checks-eco
 checks-eco: check-eco-rounds-xeng_slice check-eco-rounds-xeng_top
@@ -127,10 +129,13 @@ check-eco-rounds-%: build/%/eco.odb build/%/$(ECO_STAGE).odb build/%/$(SPEED_STA
 	$(eco_rounds) --level $* build/$*/eco.log
 	$(eco_rounds) --level $*-$(ECO_STAGE) $(foreach round,$(ECO_ROUNDS_$*),build/$*/$(round).log)
 	$(eco_rounds) --level $*-$(SPEED_STAGE) $(foreach round,$(SPEED_ROUNDS_$*),build/$*/$(round).log)
+	$(eco_moves) --level $*-$(ECO_STAGE) build/$*/final.def build/$*/$(ECO_STAGE).def
+	$(eco_moves) --level $*-$(SPEED_STAGE) build/$*/final.def build/$*/$(SPEED_STAGE).def
 
 check-fail-eco-rounds:
 	$(call expect_failure,$(eco_rounds) --level wide tests/cases/eco_round_wide.log,fail_eco_rounds_wide)
 	$(call expect_failure,$(eco_rounds) --level far tests/cases/eco_round.log tests/cases/eco_round_far.log,fail_eco_rounds_far)
+	$(call expect_failure,$(eco_moves) --level far tests/cases/eco_moves_base.def tests/cases/eco_moves_far.def,fail_eco_moves_far)
 
 # THRESHOLD MIX OF EACH REVISION
 # The specification's SLVT share is held on each revision's routed layout, the base revision's in the

@@ -21,7 +21,8 @@ failed = False
 for log in args.logs:
     try:
         with open(log) as handle:
-            found = [ROUND.match(line.rstrip("\n")) for line in handle if line.startswith("eco: ")]
+            found = [ROUND.match(line.rstrip("\n")) for line in handle
+                     if line.startswith("eco: ") and " instances touched " in line]
     except OSError as error:
         print(f"FAIL eco-rounds-{args.level}: {error}")
         sys.exit(1)

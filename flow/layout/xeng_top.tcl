@@ -58,12 +58,13 @@ set mesh_width 1.6                      ;# below 1.805 um, which would need two 
 set slice_grid_halo 0.5
 
 # POWER
-# The slice's own run writes its power beside its views.
+# The slice's own run writes its power beside its views. Without it the drop analysis would take the
+# slices at no load, so a missing file stops the stage.
 set supply_voltage 0.63                 ;# SS, the corner that the stages load
-set slice_power_mw 0.0
-if {[file exists $slice_views/xeng_slice_power.tcl]} {
-  source $slice_views/xeng_slice_power.tcl
+if {![file exists $slice_views/xeng_slice_power.tcl]} {
+  error "no slice power in $slice_views (xeng_slice_power.tcl, written with the slice's SS view)"
 }
+source $slice_views/xeng_slice_power.tcl
 set block_power_mw [dict create fakeram7_256x256 6.0 xeng_slice $slice_power_mw]
 set bump_pitch 50.0
 set bump_layer M9
