@@ -330,42 +330,38 @@ flat-timing-fail: $(flat_inputs) flow/checks/flat_timing.tcl
 	@echo "flat-timing-fail: failed as it should"
 
 # SIGN-OFF
-# Every level is built to GDS with its ECO, along with the slice's views of every corner, which the top's
-# configuration reads. Each sign-off configuration then runs whole, one at a time, and the project's own
-# checks follow. A failing step does not stop the steps after it, and a layout stage that failed is not
-# tried again by the later steps. A new layout target goes into SIGNOFF_LAYOUTS.
-# The ECO revision's configurations (LEVEL-eco) follow the base revision's, and the speed grade's
-# (LEVEL-eco690) come last.
-SIGNOFF_LAYOUTS ?= gds-slice views-slice eco-slice gds-top eco-top eco-revision speed-revision
+# Every level is built to GDS with its ECO revisions, along with the slice's views of every corner, which
+# the top's configurations read. Each sign-off configuration then runs whole, one at a time, and the
+# project's own checks follow. The slice's runs go side by side with the top's layout stages, which read
+# only the slice's finished files (flow/signoff.sh). A failing step does not stop the steps after it, and
+# a layout stage that failed is not tried again by the later steps. A new layout target goes into
+# SIGNOFF_SLICE_LAYOUTS or SIGNOFF_TOP_LAYOUTS. Each level's configurations run base revision first, then
+# the ECO revision's (LEVEL-eco), then the speed grade's (LEVEL-eco690).
+SIGNOFF_SLICE_LAYOUTS ?= gds-slice views-slice eco-slice eco-revision-slice speed-revision-slice
+SIGNOFF_TOP_LAYOUTS ?= gds-top eco-top eco-revision-top speed-revision-top
 SIGNOFF_OWN ?= xcheck scan-shift flat-timing flat-timing-eco flat-timing-eco690 checks checks-eco checks-cells-routed \
 	checks-slack checks-slack-eco checks-slack-eco690 checks-route checks-ir checks-ir-eco
 SIGNOFF_CONFIGS = $(LEVELS) $(addsuffix -eco,$(LEVELS)) $(addsuffix -$(SPEED_STAGE),$(LEVELS))
-SIGNOFF_STEPS = signoff-layouts $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN)
+signoff_configs = $(addprefix signoff-,$(1) $(1)-eco $(1)-$(SPEED_STAGE))
 signoff_kept = synth.v floorplan.odb grid.odb place.odb cts.odb groute.odb route.odb final.odb eco.odb final.gds \
 	$(ECO_STAGE)_1.odb $(ECO_STAGE)_1.gds $(ECO_STAGE).odb $(ECO_STAGE).gds $(SPEED_STAGE)_1.odb $(SPEED_STAGE).odb \
 	$(SPEED_STAGE).gds
 signoff_keep = $(foreach level,$(LEVELS),$(foreach file,$(signoff_kept),-o build/$(level)/$(file)))
 
-.PHONY: signoff signoff-layouts $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+.PHONY: signoff signoff-layouts signoff-layouts-slice signoff-layouts-top $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
-signoff-layouts: $(SIGNOFF_LAYOUTS)
+signoff-layouts: signoff-layouts-slice signoff-layouts-top
+signoff-layouts-slice: $(SIGNOFF_SLICE_LAYOUTS)
+signoff-layouts-top: $(SIGNOFF_TOP_LAYOUTS)
 
 # SIGNOFF_ARGS passes options such as --record or -j N to every run.
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run $(SIGNOFF_DIR)/$*.toml $(SIGNOFF_ARGS)
 
 signoff:
-	@failed=0; summary=; \
-	for step in $(SIGNOFF_STEPS); do \
-		start=$$(date +%s); \
-		options="$(signoff_keep)"; [ $$step != signoff-layouts ] || options=-k; \
-		if $(MAKE) --no-print-directory $$options KEEP_OLD="$$options" $$step; then verdict=passed; \
-		else verdict=FAILED; failed=$$((failed + 1)); fi; \
-		summary="$$summary$$(printf '%-20s %-7s %6d s' $$step $$verdict $$(($$(date +%s) - start)))\n"; \
-	done; \
-	printf "\nsign-off steps\n$$summary"; \
-	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - failed )) passed, $$failed failed"; \
-	test $$failed -eq 0
+	@LANE_KEEP="$(signoff_keep)" LANE_SLICE_LAYOUTS=signoff-layouts-slice LANE_TOP_LAYOUTS=signoff-layouts-top \
+		LANE_SLICE_CONFIGS="$(call signoff_configs,xeng_slice)" LANE_TOP_CONFIGS="$(call signoff_configs,xeng_top)" \
+		LANE_OWN_CHECKS="$(SIGNOFF_OWN)" MAKE="$(MAKE)" flow/signoff.sh
 
 # HAND-OFF
 include flow/handoff.mk
