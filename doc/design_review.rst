@@ -314,3 +314,78 @@ against the requirements, each by a case that fails.
      - Every figure comes from the closing run or names its own, and the
        table gives placed cells per level and in total.
      - The README and the closing run's record.
+
+Speed grade review
+------------------
+
+The specification's section on the speed grade was read against the
+requirements alone, without the records of its trials, and its budgets
+were worked again with the constraints, the layout settings and the
+round's script beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan gave the slice's outputs as about 190 ps after the clock.
+       At 65% of 690 ps with a 20 ps margin the repair aims at 199 ps, so
+       no output would be repaired and the top would keep its miss. The
+       share also applies to every output, so outputs the top does not
+       need faster spend the instance share.
+     - moderate
+     - No change to the share. The 190 ps ran from the register's own
+       clock, which arrives 25 ps after the mean that the budget counts
+       from. At 65% the round found 323 failing ends, ``vis_valid`` among
+       them at -9 ps, and took 38 ps off it. The specification now gives
+       the measured arrival, and the cost of repairing every output (599
+       instances with the 709 ps round, 0.98% of the slice).
+     - Run ``grade-trial-3`` (runs/speed-grade.rst) and ``make
+       checks-eco``.
+   * - S2
+     - Each round bounds only its own moves, from the layout it starts on.
+       A cell moved 9 um by a 709 ps round and 9 um again by a 690 ps
+       round stands 18 um from the frozen layout, and nothing caught it.
+     - moderate
+     - ``eco_moves.py`` holds each ECO revision's last layout to 10 um
+       from the base revision's, cell by cell.
+     - ``make checks-eco``, and ``make checks-fail`` on a cell moved
+       11.88 um.
+   * - S3
+     - The legalizer bounds a move on each axis, the round's own check
+       adds the two, so a legal move of 9.8 um along a row and 0.81 um up
+       ends the round after routing.
+     - minor
+     - No change. The round's check is the stricter of the two, so such a
+       round fails before it writes. The farthest move of any round is
+       1.94 um.
+     - ``make checks-eco``.
+   * - S4
+     - At 709 ps the nets that a round routed again read up to 15 ps
+       slower at sign-off, and the top's 690 ps rounds work to 20 and
+       15 ps, so they could land below zero at sign-off.
+     - moderate
+     - No change. That gap lay between the router's extraction and
+       sign-off's. Every round now reports its result on OpenROAD's
+       extraction of its own routed layout, which equals sign-off's.
+     - Run ``grade-signoff-dev``: the top's last round against sign-off.
+   * - S5
+     - The list of stages whose views read the router's extraction leaves
+       out the base revision's round (``eco``), so views written from it
+       would read OpenROAD's.
+     - minor
+     - No change. No view is written from ``eco``. The base revision's
+       views come from ``final``, as the specification now says.
+     - The view rules in ``flow/layout.mk``.
+   * - S6
+     - Without the slice's power file the top's settings took the slices at
+       0 mW, so the top's drop analysis would pass on its own cells alone.
+     - moderate
+     - The top's settings stop a stage when the file is missing.
+     - The path report of the top, run once with an empty view folder,
+       stopped on it (runs/speed-grade.rst).

@@ -8,27 +8,37 @@ in Aladfar-XENG specification.
 Revisions
 ---------
 
-The block ships in two revisions with the same netlist, ports, pins,
+The block comes in three revisions with the same netlist, ports, pins,
 outline, macro placement and clock tree:
 
-==========  ===========  ==================================================
-revision    ``clk``      layout
-==========  ===========  ==================================================
-base        735 ps       the routed layout of each level (``final``)
-ECO         709 ps       the base layout after the ECO rounds (``eco709``):
-                         one round in the slice and two at the top, which
-                         resize cells only
-==========  ===========  ==================================================
+============  ===========  ==================================================
+revision      ``clk``      layout
+============  ===========  ==================================================
+base          735 ps       the routed layout of each level (``final``)
+ECO           709 ps       the base layout after the ECO rounds (``eco709``):
+                           one round in the slice and two at the top, which
+                           resize cells only
+speed grade   690 ps       the ECO layout after the speed grade's rounds
+                           (``eco690``): one round in the slice, which
+                           resizes cells and adds hold buffers, and two at
+                           the top, which resize and move cells
+============  ===========  ==================================================
 
-The ECO revision's views replace the base revision's one for one. Its
-timing views are written at 709 ps, and its sign-off configurations
-(``xeng_slice-eco``, ``xeng_top-eco``) hold that period.
+Each revision's views replace the base revision's one for one. Its timing
+views are written at its own clock, and its sign-off configurations
+(``xeng_slice-eco`` and ``xeng_top-eco`` at 709 ps, ``xeng_slice-eco690``
+and ``xeng_top-eco690`` at 690 ps) hold that period. The speed grade's
+slice drives its outputs harder than the other revisions' slice, so its
+clock-to-output arcs are shorter, early ones too, and its views must not be
+mixed with another revision's top. Its slice views read OpenROAD's
+extraction, as sign-off does, where the other two revisions' slice views
+read the router's (at most 8.6 ps apart on an arc).
 
 Views
 -----
 
-``make handoff`` gathers each revision's views into ``build/handoff/base/``
-and ``build/handoff/eco709/``, after building whatever is not current
+``make handoff`` gathers each revision's views into ``build/handoff/base/``,
+``build/handoff/eco709/`` and ``build/handoff/eco690/``, after building whatever is not current
 through the same rules as ``make signoff``. Every file is a copy, so a
 folder stands alone, and its ``MANIFEST.tsv`` lists each file with its size
 and SHA-256. Each level has a folder of its own (``xeng_top/``,
@@ -88,7 +98,7 @@ Clocks and resets
 ======================  ==========================================================
 item                    value
 ======================  ==========================================================
-``clk``                 735 ps base, 709 ps ECO revision
+``clk``                 735 ps base, 709 ps ECO revision, 690 ps speed grade
 ``reg_clk``             10 ns, asynchronous to ``clk``
 ``rst_n``               asynchronous pin, at least 16 ``clk`` cycles low
 ``reg_rst_n``           asynchronous pin, at least 16 ``reg_clk`` cycles low
@@ -142,7 +152,16 @@ and 2.0% in the top's grid, which add. The slice's figure is sign-off's
 slice's current over the slice's supply pins. Sign-off's drop check, fed
 at the same pads, puts each slice's 190 mA on a single node at its centre
 and reads 3.7% and 4.5% there (3.8% and 4.6% in the ECO revision), which is listed as a fault of that check;
-every other node of its analysis reads at most 1.5%.
+every other node of its analysis reads at most 1.5%. In the speed grade
+the project's analysis reads 0.23% and 0.26% in the slice and 1.28% and
+1.78% at the top, at that revision's power.
+
+The power figures of the sign-off runs add the memory power that the
+specification assumes (3 mW a 256x64, 4 mW a 256x128, 6 mW a 256x256) to
+the memory models' own. A slice draws 132.9 mW at 735 ps on the workload at
+TT, of which 103.1 mW is memory power (50 mW of it assumed) and 29.7 mW
+logic, 135.7 mW at 709 ps and 138.0 mW at 690 ps. The top's own logic and
+memories add 30.7 mW at 735 ps, 12 mW of it assumed.
 
 Test
 ----

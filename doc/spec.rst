@@ -19,7 +19,8 @@ Clocks and targets
 ==================  ====================================================
 item                value
 ==================  ====================================================
-``clk``             735 ps (1.36 GHz) base, 709 ps (1.41 GHz) ECO
+``clk``             735 ps (1.36 GHz) base, 709 ps (1.41 GHz) ECO, 690 ps
+                    (1.45 GHz) speed grade
 ``reg_clk``         10 ns, asynchronous to ``clk``
 modes               ``func``; ``shift`` (both clocks at 10 ns, ``scan_en``
                     = 1, ``test_mode`` = 1)
@@ -398,8 +399,61 @@ The last round writes ``eco709`` beside the base revision's ``final``
 database, with its own GDS, and the slice's round writes the views that
 the top's rounds and sign-off read. Each round prints how many instances
 it touched, and stops without writing its database when a cell moves
-farther than 10 um; ``make checks`` sums the rounds of each level against
-the limits. The ECO
+farther than 10 um; ``make checks-eco`` (a step of ``make signoff``) sums
+the rounds of each level against the limits. The ECO
 revision's sign-off configurations (``xeng_slice-eco``, ``xeng_top-eco``)
 include the same limits, time ``clk`` at 709 ps and freeze ports, logic,
 clock tree, pins, pin order and outline against the base revision.
+
+Speed grade
+-----------
+
+The speed grade runs ``clk`` at 690 ps (1.45 GHz) on the same silicon plan,
+under the ECO revision's rules. Its rounds start from the ECO revision's
+routed databases (``make speed-revision``), so the 709 ps rounds count
+against its 3% share, and ``[frozen]`` still compares against the base
+revision's layout. The setup uncertainty stays at 22.1 ps, so every path
+inside a level loses 19 ps against 709 ps. Port budgets are shares of the
+period and lose 65% of that (about 12 ps) on a stream port.
+
+Timed at 690 ps on sign-off's extraction, the released layouts missed in two
+places. The slice's worst paths were the tile's accumulators, whose delay
+lies in 15 to 20 cells of adder logic and a few ps of wire, so sizing and
+threshold swaps mend them. At the top every one of the 50 worst endpoints
+ran from a slice's visibility or power outputs over the channels to the
+links of stream 3, with up to 143 ps of wire already behind SLVT repeaters.
+Such a path starts inside the slice, where its register (an RVT flop of
+drive 1) and two small buffers take 186 ps after the register's clock. On
+``vis_valid`` the output arrives 537 ps after the clock edge, against 632
+ps required with the slice's budget of 50% (345 ps), so it keeps 94.6 ps
+and no repair touches it. The slice's round therefore repairs its outputs
+against 65% of the period (448.5 ps), where ``vis_valid`` requires 528 ps
+and misses by 9 ps, while the constraints and sign-off keep 50%. The top's
+channel paths gain what the slice takes off (38 ps on ``vis_valid``, 48 ps
+on ``pwr_valid``, up to 40 ps on ``vis_data``). The share applies to every
+output, so outputs that the top does not need faster (``status_*``, most
+of ``ring_rd_data``) are repaired too, which costs instances but not
+timing. Since the faster outputs also shorten scan shift paths, the round
+pads hold back to 6 ps, the hold that the slice had before.
+
+The slice's round (``eco690``) works to 20 ps. The top's first round
+(``eco690_1``) works to 20 ps on the slice's new views and the second
+(``eco690``) to 15 ps on the first round's layout. Every round reads
+OpenROAD's extraction of the layout it starts from, which equals sign-off's,
+and its report after routing reads OpenROAD's extraction of its result, so
+the margin need not cover a gap between extractions as the 709 ps rounds'
+did. Each round also sets the repair's area price to 20 (``eco690_area_per_period`` and
+kin), because the 709 ps rounds stopped short of their margin where the
+default price of area over slack ended the repair with room to spare. The
+slice's 690 ps views are written from OpenROAD's extraction, as the final
+parasitics are. The base and 709 ps views, written from ``final`` and
+``eco709``, keep the router's, on which the top was placed. A round bounds
+only its own moves, so ``make checks-eco`` also holds each revision's last
+layout to 10 um from the base revision's.
+
+The speed grade's configurations (``xeng_slice-eco690``,
+``xeng_top-eco690``) include the same limits, time ``clk`` at 690 ps, hold
+it by a goal on the period, run the workload at 690 ps and feed the top's
+drop check at the bump sites. ``make signoff`` builds and signs off all
+three revisions and runs each revision's own checks, and ``make handoff``
+writes ``build/handoff/eco690``.

@@ -3,7 +3,8 @@ Runs
 
 One row per run that reached a stage worth keeping. Times are setup slack at
 SS with 5% OCV and the SDC's uncertainty, at 735 ps unless the column says
-709 ps, with the worst slack in brackets where WNS is 0. Placement figures
+709 ps, with the worst slack in brackets where WNS
+is 0. The speed grade's rows (``grade-*``) are at 690 ps throughout. Placement figures
 use estimated wires, so hold is not timed before the clock tree. Routed
 figures are the flow's own, with parasitics extracted from the routed
 layout, and hold is given at the fast corner. Area is standard cells and taps. Overflow is the global
@@ -47,6 +48,16 @@ release-1.0 slice    sign-off   +35.7      0        --         --       +6.1 FF 
 release-1.0 top      sign-off   +14.8      0        --         --       +10.6 FF  --        0    4,783
 release-1.0 sl-eco   sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
 release-1.0 top-eco  sign-off   --         --       +16.1      0        +9.3 FF   --        0    4,789
+grade-paths slice    690 ps     -7.1       --       --         --       --        --        --   --
+grade-paths top      690 ps     -30.3      --       --         --       --        --        --   --
+grade-trial-1 top    routed     -2.3       -15.4    --         --       +9.3 FF   --        0    --
+grade-trial-3 slice  routed     0 (+17.6)  0        --         --       +5.9 FF   --        0    --
+grade-trial-3 top    routed     0 (+5.0)   0        --         --       +9.3 FF   --        0    --
+grade-signoff-dev sl sign-off   0 (+16.3)  0        --         --       +5.9 FF   --        0    9,670
+grade-signoff-dev tp sign-off   0 (+5.4)   0        --         --       +9.3 FF   --        0    4,790
+ci-trial-10          landing    --         --       --         --       --        --        --   --
+eco709-rebuild       routed     --         --       0 (+16.0)  0        +9.3 FF   0         0    --
+ci-trial-11          landing    --         --       --         --       --        --        --   --
 ===================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
@@ -57,7 +68,7 @@ Records:
 - ``top-rtl-channels.rst``: the RTL change after run 11 and run 12
 - ``route.rst``: clock trees, routing and GDS of both levels
 - ``signoff-1.rst``: the first whole sign-off run of each level
-- ``ci-trial.rst``: the landing checks from a clean clone
+- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-11``
 - ``signoff-3.rst``: both levels rebuilt and signed off whole in a clean clone
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
 - ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone
@@ -65,3 +76,5 @@ Records:
 - ``extraction.rst``: the flow's final parasitics made equal to sign-off's, and layout trials 6 and 7
 - ``closure-checks.rst``: the ECO clock goal's failing run, the drop check fed at the bumps, and the memories' supply vias
 - ``release-1.0.rst``: release 1.0, built and signed off whole from a clean clone, with its hand-off
+- ``speed-grade.rst``: the speed grade at 690 ps, its path classes, trials and views
+- ``dump-loop.rst``: why the top's placement moved in layout trial 6, and what a re-placement needs

@@ -84,3 +84,17 @@ sign-off parasitics that the rounds read, which took the layout checks from
 share and the move, a memory with its VDD vias cut, a moved bump pad, a
 shifted model arc and an obstructed notch in the top's LEF) all failed as
 they should.
+
+Run ``ci-trial-10`` at the tree of commit 38f4e72, which takes the ECO
+rounds and their sums out of ``make checks``, passed 21 of 21 in 21 minutes
+at a lower priority beside the speed grade's trials. Its base layouts have
+release-1.0's SHA-256 (runs/speed-grade.rst). Run ``ci-trial-11`` at commit
+da4fe07 passed 21 of 21 in 21 minutes (1,262 s), beside run
+``grade-signoff-dev``. The layout checks took 13 s, where ``ci-trial-9``
+spent 43 minutes on them. The stages that take the time::
+
+   layout-slice 238 s, layout-top 425 s, early-slice 86 s, early-top 50 s,
+   flat-timing 45 s, synthesis 32 s, equivalence 21 s, scan-shift 18 s
+
+The top's testbench, coverage and mutants ran beside the flow, and the
+slice's followed it (287 s).

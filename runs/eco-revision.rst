@@ -48,7 +48,7 @@ top    -11.3 ps        +8.8 ps             140 resized  +13.2 ps
 
 "Before" and "repair's own end" are on sign-off's parasitics, "flow,
 after" on the flow's extraction of the result. At the top the repair
-stopped short of its 40 ps margin (``RSZ-0062``), having sized the drivers
+stopped short of its 40 ps margin, having sized the drivers
 of the worst paths; it moved no cell beyond 1.67 um and added none. The
 clean build of ``signoff-4`` gave the same counts.
 
@@ -73,7 +73,6 @@ second     -6.3 ps         +14.9 ps            20 resized   +15.1 ps
 
 The second round's "before" (-6.3 ps) is close to what ``signoff-4`` read
 on the same layout (-5.9 ps). It sized 18 cells up and swapped the
-threshold of 2 (``RSZ-0051``) and stopped just short of its margin
-(``RSZ-0062``). Sign-off then read +16.1 ps at 709 ps on the result, with
+threshold of 2 and stopped just short of its margin. Sign-off then read +16.1 ps at 709 ps on the result, with
 158 cells resized and 24 moved against the base layout (0.40% of 45,028
 instances) and 692 nets routed again; the frozen check passed.

@@ -27,6 +27,20 @@ xeng_slice-eco,setup_slack_ns,0.020216
 xeng_slice-eco,synth_cells,45806
 xeng_slice-eco,timed_endpoints,63768
 xeng_slice-eco,wire_length_um,401625
+xeng_slice-eco690,bench_cycles_per_block,768
+xeng_slice-eco690,bench_tile_columns,8
+xeng_slice-eco690,cell_area_um2,9669.89
+xeng_slice-eco690,core_area_um2,37451.7
+xeng_slice-eco690,die_area_um2,39198.5
+xeng_slice-eco690,excepted_endpoints,0
+xeng_slice-eco690,exceptions,4
+xeng_slice-eco690,hold_slack_ns,0.005898
+xeng_slice-eco690,period_ns,0.69
+xeng_slice-eco690,power_mw,138.019
+xeng_slice-eco690,setup_slack_ns,0.016304
+xeng_slice-eco690,synth_cells,45806
+xeng_slice-eco690,timed_endpoints,63768
+xeng_slice-eco690,wire_length_um,401747
 xeng_top,bench_cycles_per_block,768
 xeng_top,bench_tile_columns,8
 xeng_top,cell_area_um2,4783.2
@@ -59,3 +73,19 @@ xeng_top-eco,setup_slack_ns,0.016071
 xeng_top-eco,synth_cells,17720
 xeng_top-eco,timed_endpoints,28917
 xeng_top-eco,wire_length_um,454067
+xeng_top-eco690,bench_cycles_per_block,768
+xeng_top-eco690,bench_tile_columns,8
+xeng_top-eco690,cell_area_um2,4789.88
+xeng_top-eco690,column_cycles_per_block,6144
+xeng_top-eco690,core_area_um2,272108
+xeng_top-eco690,die_area_um2,276634
+xeng_top-eco690,excepted_endpoints,376
+xeng_top-eco690,exceptions,16
+xeng_top-eco690,hold_slack_ns,0.009322
+xeng_top-eco690,max_delays_ns,10.69
+xeng_top-eco690,period_ns,0.69
+xeng_top-eco690,power_mw,583.951
+xeng_top-eco690,setup_slack_ns,0.005445
+xeng_top-eco690,synth_cells,17720
+xeng_top-eco690,timed_endpoints,28917
+xeng_top-eco690,wire_length_um,454094
