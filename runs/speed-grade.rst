@@ -93,6 +93,25 @@ round                  before, 690 ps  after        touched
 ``eco690``             +4.8 ps         +5.0 ps      23 resized, 4 moved (farthest 0.70 um)
 =====================  ==============  ===========  ============================================
 
+The worst slack of each top class among the worst 50 ends, round by round
+in ``grade-trial-3`` (a dash where the class has no end among them):
+
+======================  =======  =======  ===============  =============  ===========
+class                   base     709 ps   709 ps layout,   after          after
+                        layout   layout   690 ps views     ``eco690_1``   ``eco690``
+======================  =======  =======  ===============  =============  ===========
+slice to link channel   -30.3    -2.8     +3.7             +8.4           +10.7
+link to slice channel   --       -3.0     -6.8             +5.5           +13.2
+dedispersion loop       --       -2.1     -2.1             +4.8           +5.0
+ring dump to trigger    --       -2.1     -2.1             --             --
+register read relay     --       --       +5.4             --             +13.4
+======================  =======  =======  ===============  =============  ===========
+
+The ring dump end (``ring_dump_link`` to ``u_dedisp.ring_ready``) and the
+link to slice end were sized at the top. The dedispersion loop reads its
+memory, adds 14 to 16 cells and writes back, with under 25 ps of wire, so
+the rounds sized its cells and it ends as the top's worst class.
+
 After the slice's round the slice to link class fell out of the worst 50 but
 for one end (+10.7 ps), and the top's worst ends are now the dedispersion
 read-add-write loop through ``u_dedisp.u_sums.u_mem`` (32 of 50, +5.0 to
@@ -173,6 +192,20 @@ checks-slack-eco690 checks-cells-routed checks-eco``) passed. Flat timing
 across both levels read +5.0 ps of setup at SS and +5.9 ps of hold at FF,
 and the routed SLVT shares are 9.9% in the slice and 10.6% at the top.
 
+Hand-off
+--------
+
+``make handoff-eco690`` then wrote ``build/handoff/eco690`` from the
+reports and extractions of ``grade-signoff-dev`` (26 files and the
+manifest). The top's abstract is the L, and its models agree with the
+routed netlist within 3.97 ps:
+
+.. code-block:: text
+
+   model SS: 4612 points of 1802 arcs, largest difference 3.96 ps at setup scan_in[14] rise on clk (slew 40 ps, data)
+   model FF: 4612 points of 1802 arcs, largest difference 3.97 ps at setup scan_in[14] rise on clk (slew 40 ps, data)
+   PASS model within 5 ps of the netlist at SS, FF
+
 Released revisions
 ------------------
 
@@ -219,7 +252,6 @@ What was not run
   is not known.
 - The trials and ``grade-signoff-dev`` ran in a copy of the release build,
   not a clean clone. Release 1.1, one clean-clone ``make signoff`` and
-  ``make handoff`` of all three revisions, has not been run, and neither
-  has the speed grade's hand-off folder.
+  ``make handoff`` of all three revisions, has not been run.
 - The top's GDS and views of the ECO revision were not compared with
   release-1.0's beyond the DEF and the GDS header.

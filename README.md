@@ -52,9 +52,9 @@ Closed:
   largest arc differs by 8.56 ps.
 - The flow's final parasitics are OpenROAD's extraction, the one sign-off
   runs, so the flow's final slack equals sign-off's.
-- The hand-off views of the base and ECO revisions (`make handoff`), with
-  the top's L outline in its LEF and timing models within 4 ps of the
-  routed top.
+- The hand-off views of every revision (`make handoff`), with the top's L
+  outline in its LEF and timing models within 4 ps of the routed top
+  (the speed grade's in `grade-signoff-dev`).
 - A clean clone gives the base revision's DEFs and the slice's ECO revision
   DEF with release-1.0's SHA-256, and the same slice views, under the
   scripts that build the speed grade (runs `ci-trial-10` and
@@ -62,8 +62,9 @@ Closed:
 
 Open:
 
-- Release 1.1. The speed grade is signed off in a development run only, and
-  its hand-off folder has not been written from a whole run.
+- Release 1.1. The speed grade is signed off, and its hand-off folder
+  written, in a development run only (`grade-signoff-dev`, on a copy of
+  the release-1.0 build).
 - The top's static drop check. Fed at the 16 um bump pads, sign-off reads
   3.74% on VDD and 4.46% on VSS (3.82% and 4.56% in the ECO revision,
   3.89% and 4.64% in the speed grade) at the single node at each slice's centre
