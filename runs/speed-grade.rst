@@ -178,7 +178,14 @@ The top fails only the drop check, on the same single nodes at the
 slices' centres as the other two revisions, now with 138.0 mW a slice.
 Its ``tool:`` row (``xeng_top-eco690:ir``) was added to signoff/pending
 while the run was going, after the run had read the list, so the run
-judged the check as a plain failure. IR_RERUN
+judged the check as a plain failure. A run of the drop check alone with the row in place
+(``--only ir``, its own output folder) read the same figures and judged
+them open::
+
+   SIGNOFF PARTIAL xeng_top-eco690 (not signed off): 0 passed; open: ir; not run: lock, design, ...
+
+With the row, the whole run's only failing check is the one that the other
+two top configurations list as a fault of the command.
 
 The top's last round read +5.0 ps and sign-off +5.4 ps on the same end.
 The slice's round read +17.6 ps and sign-off +16.3 ps. The worst end is

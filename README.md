@@ -18,7 +18,7 @@ two SRAMs). One silicon plan comes in three revisions: the base at 735 ps
 |---|---|---|---|---|---|
 | base | 735 ps | `final` | SIGNOFF PASS, 27 passed | SIGNOFF OPEN, 27 passed, open: `ir` | release-1.0 |
 | ECO | 709 ps | `eco709`: 1 round in the slice, 2 at the top | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 28 passed, open: `ir` | release-1.0 |
-| speed grade | 690 ps | `eco690`: 1 more round in the slice, 2 more at the top | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 29 passed, failed: `ir` only (see below) | grade-signoff-dev |
+| speed grade | 690 ps | `eco690`: 1 more round in the slice, 2 more at the top | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 29 passed, failed: `ir` only, whose `tool:` row was added during the run; `ir` alone judged again with the row: open | grade-signoff-dev |
 
 Release 1.0 is commit 55bdb46, built from a clean clone and signed off
 whole in run `release-1.0` (`make signoff`, then `make handoff`; see
