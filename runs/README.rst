@@ -58,6 +58,7 @@ grade-signoff-dev tp sign-off   0 (+5.4)   0        --         --       +9.3 FF 
 ci-trial-10          landing    --         --       --         --       --        --        --   --
 eco709-rebuild       routed     --         --       0 (+16.0)  0        +9.3 FF   0         0    --
 ci-trial-11          landing    --         --       --         --       --        --        --   --
+grade-rebuild top    routed     0 (+5.0)   0        --         --       +9.3 FF   --        0    --
 ===================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:

@@ -199,6 +199,24 @@ checks-slack-eco690 checks-cells-routed checks-eco``) passed. Flat timing
 across both levels read +5.0 ps of setup at SS and +5.9 ps of hold at FF,
 and the routed SLVT shares are 9.9% in the slice and 10.6% at the top.
 
+Rebuilt from a clean clone
+--------------------------
+
+Run ``grade-rebuild`` ran ``make speed-revision`` at commit 3328eb2 in the
+clone of ``ci-trial-10``. Since the top's settings had changed, it rebuilt
+the top from its floorplan. Its DEFs equal those that ``grade-signoff-dev``
+signed off, and the top's base and 709 ps DEFs again have release-1.0's
+SHA-256::
+
+   bb60f0a0321243a3097629c00eb9e4666720dfae67159a77a6fe4b5227190de7  build/xeng_slice/eco690.def
+   aafdbe5dce115dff38e214e95b0849bdd40e7a0c7eef896124024d714adfa60a  build/xeng_top/eco690.def
+
+In the same clone ``make signoff`` ran with ``SIGNOFF=echo`` in place of
+the sign-off command and five of its own checks (``checks-eco
+checks-cells-routed checks-slack-eco checks-slack-eco690 checks-ir-eco``),
+to try the order of its steps on real layouts. All 13 steps passed, and the
+own checks read the figures given above and in the README.
+
 Hand-off
 --------
 

@@ -57,8 +57,9 @@ Closed:
   (the speed grade's in `grade-signoff-dev`).
 - A clean clone gives the base revision's DEFs and the slice's ECO revision
   DEF with release-1.0's SHA-256, and the same slice views, under the
-  scripts that build the speed grade (runs `ci-trial-10` and
-  `eco709-rebuild`).
+  scripts that build the speed grade, and rebuilds the speed grade's DEFs
+  that were signed off (runs `ci-trial-10`, `eco709-rebuild` and
+  `grade-rebuild`).
 
 Open:
 
