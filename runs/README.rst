@@ -11,55 +11,55 @@ layout, and hold is given at the fast corner. Area is standard cells and taps. O
 router's estimate of tracks short after placement. Every run used the SRAMs'
 typical-only views with a 10% derate, so its timing is an estimate.
 
-===================  =========  =========  =======  =========  =======  ========  ========  ===  ========
-run                  stage      WNS ps     TNS ps   WNS 709    TNS 709  hold      overflow  DRC  area um2
-===================  =========  =========  =======  =========  =======  ========  ========  ===  ========
-slice-synth-1        synthesis  --         --       --         --       --        --        --   7,676
-slice-place-1        placement  -18.2      --       -44.2      --       not run   --        --   --
-slice-place-2        placement  0          0        +16.6      0        not run   --        --   --
-slice-place-3        placement  +11.7      0        -14.3      --       not run   --        --   --
-slice-place-4        placement  0          0        0          0        not run   6         --   9,222
-top-synth-1          synthesis  --         --       --         --       --        --        --   3,313
-top-place-1          placement  -909       -45,942  --         --       not run   6,247     --   --
-top-place-3          placement  -192       -7,111   --         --       not run   6,320     --   --
-top-place-8          placement  -125       -3,155   --         --       not run   8,034     --   --
-top-place-9          placement  -134       -6,536   --         --       not run   2,274     --   --
-top-place-10         placement  -48        -831     --         --       not run   2,086     --   --
-top-place-11         placement  -7.7       -41      -33.7      -813     not run   4,807     --   4,672
-top-synth-2          synthesis  --         --       --         --       --        --        --   3,117
-top-place-12         placement  0          0        -6.6       -35      not run   2,571     --   4,371
-slice-route-1        routed     0 (+33.9)  0        0 (+9.7)   0        +7.0 FF   0         0    9,836
-top-route-1          routed     0 (+5.9)   0        -20.1      -154     +2.7 FF   0         0    5,164
-ci-trial             landing    --         --       --         --       --        --        --   --
-signoff-1 slice      sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
-signoff-2 slice      sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
-signoff-3 slice      sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
-signoff-3 top        sign-off   +14.8      0        --         --       +10.6 FF  --        14   4,783
-top-route-2          routed     0 (+41.1)  0        0 (+15.1)  0        +10.7 FF  0         0    --
-signoff-4 slice-eco  sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
-signoff-4 top-eco    sign-off   --         --       -5.9       -5.9     +9.3 FF   --        14   --
-signoff-5 slice      sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
-signoff-5 slice-eco  sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
-signoff-5 top-eco    sign-off   --         --       +16.1      0        +9.3 FF   --        0    --
-signoff-5 top        sign-off   +14.8      0        --         --       +10.6 FF  --        0    --
-layout-trial-6 top   global rt  -101.6     -2,342   -127.6     -9,613   +10.1 FF  5         --   --
-layout-trial-7 top   routed     0 (+14.7)  0        -11.3      -31.6    +10.6 FF  0         0    --
-release-1.0 slice    sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
-release-1.0 top      sign-off   +14.8      0        --         --       +10.6 FF  --        0    4,783
-release-1.0 sl-eco   sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
-release-1.0 top-eco  sign-off   --         --       +16.1      0        +9.3 FF   --        0    4,789
-grade-paths slice    690 ps     -7.1       --       --         --       --        --        --   --
-grade-paths top      690 ps     -30.3      --       --         --       --        --        --   --
-grade-trial-1 top    routed     -2.3       -15.4    --         --       +9.3 FF   --        0    --
-grade-trial-3 slice  routed     0 (+17.6)  0        --         --       +5.9 FF   --        0    --
-grade-trial-3 top    routed     0 (+5.0)   0        --         --       +9.3 FF   --        0    --
-grade-signoff-dev sl sign-off   0 (+16.3)  0        --         --       +5.9 FF   --        0    9,670
-grade-signoff-dev tp sign-off   0 (+5.4)   0        --         --       +9.3 FF   --        0    4,790
-ci-trial-10          landing    --         --       --         --       --        --        --   --
-eco709-rebuild       routed     --         --       0 (+16.0)  0        +9.3 FF   0         0    --
-ci-trial-11          landing    --         --       --         --       --        --        --   --
-grade-rebuild top    routed     0 (+5.0)   0        --         --       +9.3 FF   --        0    --
-===================  =========  =========  =======  =========  =======  ========  ========  ===  ========
+=====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
+run                    stage      WNS ps     TNS ps   WNS 709    TNS 709  hold      overflow  DRC  area um2
+=====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
+slice-synth-1          synthesis  --         --       --         --       --        --        --   7,676
+slice-place-1          placement  -18.2      --       -44.2      --       not run   --        --   --
+slice-place-2          placement  0          0        +16.6      0        not run   --        --   --
+slice-place-3          placement  +11.7      0        -14.3      --       not run   --        --   --
+slice-place-4          placement  0          0        0          0        not run   6         --   9,222
+top-synth-1            synthesis  --         --       --         --       --        --        --   3,313
+top-place-1            placement  -909       -45,942  --         --       not run   6,247     --   --
+top-place-3            placement  -192       -7,111   --         --       not run   6,320     --   --
+top-place-8            placement  -125       -3,155   --         --       not run   8,034     --   --
+top-place-9            placement  -134       -6,536   --         --       not run   2,274     --   --
+top-place-10           placement  -48        -831     --         --       not run   2,086     --   --
+top-place-11           placement  -7.7       -41      -33.7      -813     not run   4,807     --   4,672
+top-synth-2            synthesis  --         --       --         --       --        --        --   3,117
+top-place-12           placement  0          0        -6.6       -35      not run   2,571     --   4,371
+slice-route-1          routed     0 (+33.9)  0        0 (+9.7)   0        +7.0 FF   0         0    9,836
+top-route-1            routed     0 (+5.9)   0        -20.1      -154     +2.7 FF   0         0    5,164
+ci-trial               landing    --         --       --         --       --        --        --   --
+signoff-1 slice        sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+signoff-2 slice        sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+signoff-3 slice        sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+signoff-3 top          sign-off   +14.8      0        --         --       +10.6 FF  --        14   4,783
+top-route-2            routed     0 (+41.1)  0        0 (+15.1)  0        +10.7 FF  0         0    --
+signoff-4 slice-eco    sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
+signoff-4 top-eco      sign-off   --         --       -5.9       -5.9     +9.3 FF   --        14   --
+signoff-5 slice        sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+signoff-5 slice-eco    sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
+signoff-5 top-eco      sign-off   --         --       +16.1      0        +9.3 FF   --        0    --
+signoff-5 top          sign-off   +14.8      0        --         --       +10.6 FF  --        0    --
+layout-trial-6 top     global rt  -101.6     -2,342   -127.6     -9,613   +10.1 FF  5         --   --
+layout-trial-7 top     routed     0 (+14.7)  0        -11.3      -31.6    +10.6 FF  0         0    --
+release-1.0 slice      sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+release-1.0 top        sign-off   +14.8      0        --         --       +10.6 FF  --        0    4,783
+release-1.0 sl-eco     sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
+release-1.0 top-eco    sign-off   --         --       +16.1      0        +9.3 FF   --        0    4,789
+grade-paths slice      690 ps     -7.1       --       --         --       --        --        --   --
+grade-paths top        690 ps     -30.3      --       --         --       --        --        --   --
+grade-trial-1 top      routed     -2.3       -15.4    --         --       +9.3 FF   --        0    --
+grade-trial-3 slice    routed     0 (+17.6)  0        --         --       +5.9 FF   --        0    --
+grade-trial-3 top      routed     0 (+5.0)   0        --         --       +9.3 FF   --        0    --
+grade-signoff-dev sl   sign-off   0 (+16.3)  0        --         --       +5.9 FF   --        0    9,670
+grade-signoff-dev tp   sign-off   0 (+5.4)   0        --         --       +9.3 FF   --        0    4,790
+ci-trial-10            landing    --         --       --         --       --        --        --   --
+eco709-rebuild         routed     --         --       0 (+16.0)  0        +9.3 FF   0         0    --
+ci-trial-11            landing    --         --       --         --       --        --        --   --
+grade-rebuild top      routed     0 (+5.0)   0        --         --       +9.3 FF   --        0    --
+=====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
 
