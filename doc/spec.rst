@@ -442,7 +442,7 @@ The slice's round (``eco690``) works to 20 ps. The top's first round
 OpenROAD's extraction of the layout it starts from, which equals sign-off's,
 and its report after routing reads OpenROAD's extraction of its result, so
 the margin need not cover a gap between extractions as the 709 ps rounds'
-did. Each round also sets the repair's area price to 20 (``eco690_area_per_period`` and
+did. Each round also sets the repair's area price to 20 (``eco690_area_price`` and
 kin), because the 709 ps rounds stopped short of their margin where the
 default price of area over slack ended the repair with room to spare. The
 slice's 690 ps views are written from OpenROAD's extraction, as the final

@@ -65,7 +65,7 @@ The miss is one endpoint::
 The round had sized the cells of that path to +8.8 ps on sign-off's
 parasitics of the base layout; the 645 nets that it routed again read
 slower. Two further trials of the round on a copy of the build, one that
-lets the repair spend more area (``-area_per_period 20``) and one that lets
+lets the repair spend more area (an area price of 20) and one that lets
 it add and remove buffers, reached +9.5 ps before routing, and no better,
 so neither was taken. The row stays in signoff/pending.
 

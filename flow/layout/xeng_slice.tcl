@@ -100,7 +100,7 @@ set eco709_hold_margin 0
 # channel paths gain what it takes off.
 set eco690_setup_margin 20
 set eco690_hold_margin 6                  ;# the hold that the slice had before the round
-set eco690_area_per_period 20
+set eco690_area_price 20
 set eco690_output_share 0.65
 set eco_max_move 10                     ;# um
 # Stages whose timing views read the router's extraction. Later revisions read OpenROAD's.

@@ -126,10 +126,10 @@ set eco709_hold_margin 0
 # priced area over slack. They take a higher area price, so that they can buffer these nets.
 set eco690_1_setup_margin 20
 set eco690_1_hold_margin 0
-set eco690_1_area_per_period 20
+set eco690_1_area_price 20
 set eco690_setup_margin 15
 set eco690_hold_margin 0
-set eco690_area_per_period 20
+set eco690_area_price 20
 set eco_max_move 10                     ;# um
 # No view of the top reads the router's extraction.
 set router_view_stages {}
