@@ -59,6 +59,7 @@ ci-trial-10            landing    --         --       --         --       --    
 eco709-rebuild         routed     --         --       0 (+16.0)  0        +9.3 FF   0         0    --
 ci-trial-11            landing    --         --       --         --       --        --        --   --
 grade-rebuild top      routed     0 (+5.0)   0        --         --       +9.3 FF   --        0    --
+ci-trial-12            landing    --         --       --         --       --        --        --   --
 =====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
@@ -69,7 +70,7 @@ Records:
 - ``top-rtl-channels.rst``: the RTL change after run 11 and run 12
 - ``route.rst``: clock trees, routing and GDS of both levels
 - ``signoff-1.rst``: the first whole sign-off run of each level
-- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-11``
+- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-12``
 - ``signoff-3.rst``: both levels rebuilt and signed off whole in a clean clone
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
 - ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone

@@ -98,3 +98,7 @@ spent 43 minutes on them. The stages that take the time::
 
 The top's testbench, coverage and mutants ran beside the flow, and the
 slice's followed it (287 s).
+
+Run ``ci-trial-12`` at commit 4ac9854, after the rounds' area price setting
+was renamed, passed 21 of 21 in 18 minutes (1,108 s) with the machine to
+itself.

@@ -162,9 +162,8 @@ flow through routing and GDS, then early sign-off, equivalence of the
 routed netlists and the project's own checks on the base revision, each
 own check also on a bad input. The ECO rounds and their sums are built by
 `make signoff` only. The landing checks passed 21 of 21 from a clean clone
-at commit da4fe07 in 21 minutes (run `ci-trial-11`, at low priority beside
-`grade-signoff-dev`); the commits after it change only documents, records
-and signoff/pending.
+at commit 4ac9854 in 18 minutes (run `ci-trial-12`); the commits after it
+change only documents and records.
 
 ## Documents
 
