@@ -32,7 +32,8 @@ revisions, has not been run.
 The slice gives SIGNOFF PASS in every revision. The top passes every check
 of the sign-off command in every revision but the static drop check, whose
 model of the slices' load is listed as a fault of the command, so the top
-is SIGNOFF OPEN and not signed off. The project's own drop check stands in
+is SIGNOFF OPEN and not signed off (the speed grade's run read FAIL because
+its row came in during the run). The project's own drop check stands in
 for it.
 
 ## Status
