@@ -4,7 +4,7 @@ Runs
 One row per run that reached a stage worth keeping. Times are setup slack at
 SS with 5% OCV and the SDC's uncertainty, at 735 ps unless the column says
 709 ps, with the worst slack in brackets where WNS
-is 0. The speed grade's rows (``grade-*``) are at 690 ps throughout. Placement figures
+is 0. The speed grade's rows (``grade-*`` and ``release-1.1 *-690``) are at 690 ps throughout. Placement figures
 use estimated wires, so hold is not timed before the clock tree. Routed
 figures are the flow's own, with parasitics extracted from the routed
 layout, and hold is given at the fast corner. Area is standard cells and taps. Overflow is the global
@@ -60,6 +60,13 @@ eco709-rebuild         routed     --         --       0 (+16.0)  0        +9.3 F
 ci-trial-11            landing    --         --       --         --       --        --        --   --
 grade-rebuild top      routed     0 (+5.0)   0        --         --       +9.3 FF   --        0    --
 ci-trial-12            landing    --         --       --         --       --        --        --   --
+release-1.1 slice      sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+release-1.1 top        sign-off   +14.8      0        --         --       +10.6 FF  --        0    4,783
+release-1.1 sl-eco     sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
+release-1.1 top-eco    sign-off   --         --       +16.1      0        +9.3 FF   --        0    4,789
+release-1.1 sl-690     sign-off   0 (+16.3)  0        --         --       +5.9 FF   --        0    9,670
+release-1.1 top-690    sign-off   0 (+5.4)   0        --         --       +9.3 FF   --        0    4,790
+rel10-check            routed     --         --       --         --       --        --        --   --
 =====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
@@ -80,3 +87,4 @@ Records:
 - ``release-1.0.rst``: release 1.0, built and signed off whole from a clean clone, with its hand-off
 - ``speed-grade.rst``: the speed grade at 690 ps, its path classes, trials and views
 - ``dump-loop.rst``: why the top's placement moved in layout trial 6, and what a re-placement needs
+- ``release-1.1.rst``: release 1.1, all three revisions built and signed off whole from a clean clone, with their hand-off and the comparison of the released revisions (run ``rel10-check``)

@@ -277,6 +277,7 @@ What was not run
   is not known.
 - The trials and ``grade-signoff-dev`` ran in a copy of the release build,
   not a clean clone. Release 1.1, one clean-clone ``make signoff`` and
-  ``make handoff`` of all three revisions, has not been run.
+  ``make handoff`` of all three revisions, ran after this record was
+  written (release-1.1.rst), with the same verdicts and figures.
 - The top's GDS and views of the ECO revision were not compared with
   release-1.0's beyond the DEF and the GDS header.

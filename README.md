@@ -16,25 +16,38 @@ two SRAMs). One silicon plan comes in three revisions: the base at 735 ps
 
 | revision | `clk` | layout | `xeng_slice` | `xeng_top` | run |
 |---|---|---|---|---|---|
-| base | 735 ps | `final` | SIGNOFF PASS, 27 passed | SIGNOFF OPEN, 27 passed, open: `ir` | release-1.0 |
-| ECO | 709 ps | `eco709`: 1 round in the slice, 2 at the top | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 28 passed, open: `ir` | release-1.0 |
-| speed grade | 690 ps | `eco690`: 1 more round in the slice, 2 more at the top | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 29 passed, failed: `ir` only, whose `tool:` row was added during the run; `ir` alone judged again with the row: open | grade-signoff-dev |
+| base | 735 ps | `final` | SIGNOFF PASS, 27 passed | SIGNOFF OPEN, 27 passed, open: `ir` | release-1.1 |
+| ECO | 709 ps | `eco709`: 1 round in the slice, 2 at the top | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 28 passed, open: `ir` | release-1.1 |
+| speed grade | 690 ps | `eco690`: 1 more round in the slice, 2 more at the top | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 28 passed, open: `ir` | release-1.1 |
 
-Release 1.0 is commit 55bdb46, built from a clean clone and signed off
-whole in run `release-1.0` (`make signoff`, then `make handoff`; see
-[runs/release-1.0.rst](runs/release-1.0.rst)). The speed grade is not
-released yet. Its figures come from run `grade-signoff-dev`, which signed
-off the two speed grade configurations at commit 38f4e72 on a copy of the
-release-1.0 build ([runs/speed-grade.rst](runs/speed-grade.rst)). Release
-1.1, a clean-clone `make signoff` and `make handoff` of all three
-revisions, has not been run.
+Instances touched by the ECO rounds, summed against the base layout (run
+release-1.1, limit 3% a level):
+
+| revision | `xeng_slice` (of 61,274) | `xeng_top` (of 45,028) |
+|---|---|---|
+| ECO, 709 ps | 23 (0.04%): round `eco709` 23 | 160 (0.36%): rounds `eco709_1` 140, `eco709` 20 |
+| speed grade, 690 ps | 599 (0.98%): the 709 ps round and round `eco690` 576 | 252 (0.56%): the two 709 ps rounds, `eco690_1` 65, `eco690` 27 |
+
+Release 1.1 is commit a22326e. It was built from a clean clone and signed
+off whole in run `release-1.1`, with `make signoff` and then `make
+handoff`, for all three revisions and six configurations (see
+[runs/release-1.1.rst](runs/release-1.1.rst)). Its DEFs of the base and
+ECO revisions have release 1.0's SHA-256 (release 1.0 is commit 55bdb46,
+[runs/release-1.0.rst](runs/release-1.0.rst)). Its hand-off files of
+those revisions are byte for byte equal to a rebuild from release 1.0's
+scripts (run `rel10-check`). The GDS files are the exception: they differ
+only in their date fields. Each figure below names the run that made it.
+Every sign-off figure of release-1.1 equals that of the earlier run that
+signed off the same configuration (release-1.0, or `grade-signoff-dev` for
+the speed grade). A clean clone has no locked files beside it, so `lock`
+is N/A there. That is why the speed grade counts 28 passed in place of
+29.
 
 The slice gives SIGNOFF PASS in every revision. The top passes every check
 of the sign-off command in every revision but the static drop check, whose
 model of the slices' load is listed as a fault of the command, so the top
-is SIGNOFF OPEN and not signed off (the speed grade's run read FAIL because
-its row came in during the run). The project's own drop check stands in
-for it.
+is SIGNOFF OPEN and not signed off. The project's own drop check stands
+in for it.
 
 ## Status
 
@@ -53,20 +66,17 @@ Closed:
   largest arc differs by 8.56 ps.
 - The flow's final parasitics are OpenROAD's extraction, the one sign-off
   runs, so the flow's final slack equals sign-off's.
-- The hand-off views of every revision (`make handoff`), with the top's L
-  outline in its LEF and timing models within 4 ps of the routed top
-  (the speed grade's in `grade-signoff-dev`).
-- A clean clone gives the base revision's DEFs and the slice's ECO revision
-  DEF with release-1.0's SHA-256, and the same slice views, under the
-  scripts that build the speed grade, and rebuilds the speed grade's DEFs
-  that were signed off (runs `ci-trial-10`, `eco709-rebuild` and
-  `grade-rebuild`).
+- The hand-off views of every revision (`make handoff`, run
+  release-1.1), with the top's L outline in its LEF and timing models
+  within 4 ps of the routed top.
+- Release 1.1 (run release-1.1): all six configurations from one clean
+  clone. The base and ECO revisions' DEFs have release 1.0's SHA-256.
+  Their slice views and hand-off files (the GDS aside, which differ only
+  in date fields) equal those built by release 1.0's scripts (run
+  `rel10-check`).
 
 Open:
 
-- Release 1.1. The speed grade is signed off, and its hand-off folder
-  written, in a development run only (`grade-signoff-dev`, on a copy of
-  the release-1.0 build).
 - The top's static drop check. Fed at the 16 um bump pads, sign-off reads
   3.74% on VDD and 4.46% on VSS (3.82% and 4.56% in the ECO revision,
   3.89% and 4.64% in the speed grade) at the single node at each slice's centre
@@ -76,7 +86,8 @@ Open:
   and `make checks-ir checks-ir-eco` stands in: the flow's own analysis,
   which spreads each slice's current over its supply pins, reads 1.22% on
   VDD and 1.69% on VSS at the same pads (1.28% and 1.78% in the speed
-  grade).
+  grade). Run release-1.1 tried the rows again with the command's
+  version 1.6d and read the same figures.
 - The DRC deck runs on a sample of windows at each level (84 of 416 in the
   slice, 562 of 2,809 at the top), so a fault outside the sample would not
   show.
@@ -94,30 +105,30 @@ Open:
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
-| setup at 735 ps, SS, 5% OCV (sign-off) | >= 0 | +35.7 ps | +14.8 ps | release-1.0 |
-| hold at FF (sign-off) | >= 0 | +6.1 ps | +10.6 ps | release-1.0 |
-| setup at 709 ps, ECO revision (sign-off) | >= 0 | +20.2 ps | +16.1 ps | release-1.0 |
-| hold at FF, ECO revision (sign-off) | >= 0 | +6.1 ps | +9.3 ps | release-1.0 |
-| setup at 690 ps, speed grade (sign-off) | >= 0 | +16.3 ps | +5.4 ps | grade-signoff-dev |
-| hold at FF, speed grade (sign-off) | >= 0 | +5.9 ps | +9.3 ps | grade-signoff-dev |
-| instances touched by the ECO rounds, ECO revision (sum of rounds) | <= 3%, moves <= 10 um | 23 resized (0.04%), no move | 160 (0.36%), farthest 1.67 um | release-1.0 |
-| instances touched by the ECO rounds, speed grade (709 ps and 690 ps rounds) | <= 3%, moves <= 10 um | 599 (0.98%), farthest 1.94 um | 252 (0.56%), farthest 1.67 um | grade-trial-3 |
-| instances changed against base (sign-off's frozen check) | -- | 23 resized (709 ps); 578 resized, 18 added, 58 moved (690 ps) | 158 resized, 24 moved (709 ps); 241 resized, 40 moved (690 ps) | release-1.0, grade-signoff-dev |
-| final flow slack against sign-off, top | a few ps | -- | +14.7 against +14.8 ps at 735 ps; +5.0 against +5.4 ps at 690 ps | release-1.0, grade-signoff-dev |
-| static IR drop, sign-off (top fed at the bump pads) | 0.5% slice, 2.0% top | 0.203% (0.207% ECO, 0.210% speed grade) | 4.46% (4.56% ECO, 4.64% speed grade) at the slice nodes, tool fault, listed | release-1.0, grade-signoff-dev |
-| static IR drop, flow's own check (top fed at the bump pads) | 0.5% slice, 2.0% top | 0.24% (0.26% speed grade) | 1.69% (1.78% speed grade) | release-1.0, grade-trial-3 |
-| DRC markers beyond a stock block, sampled windows | 0 | 0 | 0 | release-1.0, grade-signoff-dev |
-| router violations | 0 | 0 | 0 | release-1.0, grade-trial-3 |
-| power, workload at TT | -- | 132.9 mW (135.7 ECO, 138.0 speed grade) | 562.1 mW (574.1 ECO, 584.0 mW speed grade) | release-1.0, grade-signoff-dev |
-| SLVT share of routed cells | <= 28% | 9.4% (9.5% ECO, 9.9% speed grade) | 10.5% (10.5% ECO, 10.6% speed grade) | release-1.0, grade-trial-3 |
-| channels between slices | <= 12 um | -- | 11.9 um (5 cuts) | release-1.0 |
-| flat timing across both levels, flow's parasitics | >= 0 | -- | setup +19.4, +11.5 and +5.0 ps at 735, 709 and 690 ps; hold +6.0, +6.0 and +5.9 ps | release-1.0, grade-trial-3 |
-| outline (goal) | 39,200 / 276,640 um2 | 39,199 um2 | 276,634 um2 | release-1.0 |
-| cycles per block x tile columns | <= 6144 | 768 x 8 = 6144 | 6144 (goal check) | release-1.0 |
-| coverage, lines / branches | >= 90% | 100% / 99.3% | 100% / 99.0% | release-1.0 |
-| mutants caught, all / control | 85% / 70% | 90% / 95% | 97% / 95% | release-1.0 |
-| synthesized cells | -- | 45,806 | 17,720 | release-1.0 |
-| placed cells | -- | 55,267 (221,068 in four) | 30,452 | 251,520 in all, release-1.0 |
+| setup at 735 ps, SS, 5% OCV (sign-off) | >= 0 | +35.7 ps | +14.8 ps | release-1.1 |
+| hold at FF (sign-off) | >= 0 | +6.1 ps | +10.6 ps | release-1.1 |
+| setup at 709 ps, ECO revision (sign-off) | >= 0 | +20.2 ps | +16.1 ps | release-1.1 |
+| hold at FF, ECO revision (sign-off) | >= 0 | +6.1 ps | +9.3 ps | release-1.1 |
+| setup at 690 ps, speed grade (sign-off) | >= 0 | +16.3 ps | +5.4 ps | release-1.1 |
+| hold at FF, speed grade (sign-off) | >= 0 | +5.9 ps | +9.3 ps | release-1.1 |
+| instances touched by the ECO rounds, ECO revision (sum of rounds) | <= 3%, moves <= 10 um | 23 resized (0.04%), no move | 160 (0.36%), farthest 1.67 um | release-1.1 |
+| instances touched by the ECO rounds, speed grade (709 ps and 690 ps rounds) | <= 3%, moves <= 10 um | 599 (0.98%), farthest 1.94 um | 252 (0.56%), farthest 1.67 um | release-1.1 |
+| instances changed against base (sign-off's frozen check) | -- | 23 resized (709 ps); 578 resized, 18 added, 58 moved (690 ps) | 158 resized, 24 moved (709 ps); 241 resized, 40 moved (690 ps) | release-1.1 |
+| final flow slack against sign-off, top | a few ps | -- | +14.7 against +14.8 ps at 735 ps; +5.0 against +5.4 ps at 690 ps | release-1.1 |
+| static IR drop, sign-off (top fed at the bump pads) | 0.5% slice, 2.0% top | 0.203% (0.207% ECO, 0.210% speed grade) | 4.46% (4.56% ECO, 4.64% speed grade) at the slice nodes, tool fault, listed | release-1.1 |
+| static IR drop, flow's own check (top fed at the bump pads) | 0.5% slice, 2.0% top | 0.24% (0.26% speed grade) | 1.69% (1.78% speed grade) | release-1.1 |
+| DRC markers beyond a stock block, sampled windows | 0 | 0 | 0 | release-1.1 |
+| router violations | 0 | 0 | 0 | release-1.1 |
+| power, workload at TT | -- | 132.9 mW (135.7 ECO, 138.0 speed grade) | 562.1 mW (574.1 ECO, 584.0 mW speed grade) | release-1.1 |
+| SLVT share of routed cells | <= 28% | 9.4% (9.5% ECO, 9.9% speed grade) | 10.5% (10.5% ECO, 10.6% speed grade) | release-1.1 |
+| channels between slices | <= 12 um | -- | 11.9 um (5 cuts) | release-1.1 |
+| flat timing across both levels, flow's parasitics | >= 0 | -- | setup +19.4, +11.5 and +5.0 ps at 735, 709 and 690 ps; hold +6.0, +6.0 and +5.9 ps | release-1.1 |
+| outline (goal) | 39,200 / 276,640 um2 | 39,199 um2 | 276,634 um2 | release-1.1 |
+| cycles per block x tile columns | <= 6144 | 768 x 8 = 6144 | 6144 (goal check) | release-1.1 |
+| coverage, lines / branches | >= 90% | 100% / 99.3% | 100% / 99.0% | release-1.1 |
+| mutants caught, all / control | 85% / 70% | 90% / 95% | 97% / 95% | release-1.1 |
+| synthesized cells | -- | 45,806 | 17,720 | release-1.1 |
+| placed cells | -- | 55,267 (221,068 in four) | 30,452 | 251,520 in all, release-1.1 |
 
 Sign-off's power adds the specification's assumed memory power (3 mW a
 256x64, 4 mW a 256x128, 6 mW a 256x256; 50 mW a slice and 12 mW at the top)
