@@ -191,7 +191,7 @@ with this run's:
 - The top's hand-off views are byte for byte equal: the LEF, the three
   Liberty files, the port references and the SDCs.
   - These are written by ``top_views.tcl`` and ``top_ports.tcl``, whose
-    constraint filter is now the shared ``drop_driving_cells``.
+    constraint filter is now the one ``drop_driving_cells`` proc of the layout scripts.
   - Only their logs differ.
 - 44 of the 48 hand-off files that both builds wrote are byte for byte
   equal: netlists, SPEF, constraints, pin order, LEF and Liberty.
