@@ -67,6 +67,7 @@ release-1.1 top-eco    sign-off   --         --       +16.1      0        +9.3 F
 release-1.1 sl-690     sign-off   0 (+16.3)  0        --         --       +5.9 FF   --        0    9,670
 release-1.1 top-690    sign-off   0 (+5.4)   0        --         --       +9.3 FF   --        0    4,790
 rel10-check            routed     --         --       --         --       --        --        --   --
+ci-trial-13            landing    --         --       --         --       --        --        --   --
 =====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
@@ -77,7 +78,7 @@ Records:
 - ``top-rtl-channels.rst``: the RTL change after run 11 and run 12
 - ``route.rst``: clock trees, routing and GDS of both levels
 - ``signoff-1.rst``: the first whole sign-off run of each level
-- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-12``
+- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-13``
 - ``signoff-3.rst``: both levels rebuilt and signed off whole in a clean clone
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
 - ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone

@@ -102,3 +102,7 @@ slice's followed it (287 s).
 Run ``ci-trial-12`` at commit 4ac9854, after the rounds' area price setting
 was renamed, passed 21 of 21 in 18 minutes (1,108 s) with the machine to
 itself.
+
+Run ``ci-trial-13`` at commit b2244f7, the release 1.1 record, passed 21 of
+21 in 23 minutes (1,402 s) with the machine to itself. Its stage times were
+not broken down.

@@ -165,7 +165,7 @@ That excerpt is the speed grade. The base and ECO revisions read 3.96 and
 The released revisions
 ----------------------
 
-Release 1.0's record of its DEFs was checked in two ways.
+The released revisions were checked in two ways.
 
 The DEFs of this run have release 1.0's SHA-256, and the speed grade's have
 those that ``grade-signoff-dev`` signed off::

@@ -33,10 +33,13 @@ off whole in run `release-1.1`, with `make signoff` and then `make
 handoff`, for all three revisions and six configurations (see
 [runs/release-1.1.rst](runs/release-1.1.rst)). Its DEFs of the base and
 ECO revisions have release 1.0's SHA-256 (release 1.0 is commit 55bdb46,
-[runs/release-1.0.rst](runs/release-1.0.rst)). Its hand-off files of
-those revisions are byte for byte equal to a rebuild from release 1.0's
-scripts (run `rel10-check`). The GDS files are the exception: they differ
-only in their date fields. Each figure below names the run that made it.
+[runs/release-1.0.rst](runs/release-1.0.rst)). A rebuild of those
+revisions from release 1.0's scripts (run `rel10-check`) wrote 24 of the
+27 hand-off files of each. All of them equal release 1.1's byte for byte,
+except the GDS files, which differ only in their date fields. The
+rebuild's sign-off records and manifests could not be written, since its
+GDS dates are not those that were signed off, so those were not
+compared. Each figure below names the run that made it.
 Every sign-off figure of release-1.1 equals that of the earlier run that
 signed off the same configuration (release-1.0, or `grade-signoff-dev` for
 the speed grade). A clean clone has no locked files beside it, so `lock`
@@ -69,11 +72,8 @@ Closed:
 - The hand-off views of every revision (`make handoff`, run
   release-1.1), with the top's L outline in its LEF and timing models
   within 4 ps of the routed top.
-- Release 1.1 (run release-1.1): all six configurations from one clean
-  clone. The base and ECO revisions' DEFs have release 1.0's SHA-256.
-  Their slice views and hand-off files (the GDS aside, which differ only
-  in date fields) equal those built by release 1.0's scripts (run
-  `rel10-check`).
+- Release 1.1: all six configurations from one clean clone, with the
+  released revisions unchanged (above).
 
 Open:
 
@@ -174,8 +174,10 @@ flow through routing and GDS, then early sign-off, equivalence of the
 routed netlists and the project's own checks on the base revision, each
 own check also on a bad input. The ECO rounds and their sums are built by
 `make signoff` only. The landing checks passed 21 of 21 from a clean clone
-at commit 4ac9854 in 18 minutes (run `ci-trial-12`); the commits after it
-change only documents and records.
+at commit 4ac9854 in 18 minutes with the machine to itself (run
+`ci-trial-12`), and at the release record's commit b2244f7 in 23 minutes
+(run `ci-trial-13`); the commits after it change only documents and
+records.
 
 ## Documents
 
