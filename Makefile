@@ -365,3 +365,6 @@ signoff:
 
 # HAND-OFF
 include flow/handoff.mk
+
+# FORCED FREEZE REVISION
+include flow/freeze.mk

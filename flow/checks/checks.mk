@@ -75,7 +75,7 @@ check-memory-supply-top: build/xeng_top/final.def $(XENG_SLICE_LEF)
 FAILING_CHECKS = check-fail-cells check-fail-utilization check-fail-channels check-fail-floorplan \
 	check-fail-floorplan-top check-fail-scan check-fail-slack check-fail-route \
 	check-fail-gate-copies check-fail-ir check-fail-memory-vias check-fail-memory-supply check-fail-bump-sources \
-	check-fail-eco-rounds
+	check-fail-eco-rounds check-fail-frozen-except
 .PHONY: $(FAILING_CHECKS)
 checks-fail: $(FAILING_CHECKS)
 
@@ -123,7 +123,7 @@ eco_rounds = $(PYTHON) flow/checks/eco_rounds.py --share $(ECO_SHARE) --move $(E
 eco_moves = $(PYTHON) flow/checks/eco_moves.py --move $(ECO_MOVE)
 
 .PHONY: checks-eco
-checks-eco: check-eco-rounds-xeng_slice check-eco-rounds-xeng_top
+checks-eco: check-eco-rounds-xeng_slice check-eco-rounds-xeng_top check-eco-rounds-freeze
 
 check-eco-rounds-%: build/%/eco.odb build/%/$(ECO_STAGE).odb build/%/$(SPEED_STAGE).odb
 	$(eco_rounds) --level $* build/$*/eco.log

@@ -130,6 +130,12 @@ set eco690_1_area_price 20
 set eco690_setup_margin 15
 set eco690_hold_margin 0
 set eco690_area_price 20
+# The forced freeze round (freeze709) patches the 709 ps layout and repairs only what the patch leaves
+# short, to a small margin, so that it touches few cells beyond its own.
+set freeze709_setup_margin 5
+set freeze709_hold_margin 0
+set freeze_tap_distance 15              ;# um from a released driver to a new load
+set freeze_tap_cell BUFx4_ASAP7_75t_R
 set eco_max_move 10                     ;# um
 # No view of the top reads the router's extraction.
 set router_view_stages {}

@@ -1,0 +1,3 @@
+# Runs that the forced freeze revision adds to the testbench, one line of plusargs each.
++test=freeze
++test=freezereset

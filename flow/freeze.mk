@@ -1,0 +1,180 @@
+# FORCED FREEZE REVISION
+# The revision's RTL, model and testbench are the released files with the patches of eco/freeze applied,
+# in a copy under FREEZE_DIR. The released files stay as they are.
+FREEZE_DIR ?= build/freeze
+FREEZE_COPY = $(FREEZE_DIR)/src
+FREEZE_PATCHES = eco/freeze/rtl.patch $(wildcard eco/freeze/tb.patch)
+FREEZE_RUNS = eco/freeze/runs.txt
+FREEZE_DESIGN = $(FREEZE_DIR)/design.json
+FREEZE_TOP_RTL = $(addprefix $(FREEZE_COPY)/,$(TOP_RTL))
+FREEZE_TRIGGER = $(FREEZE_COPY)/rtl/top/xeng_trigger.sv
+
+.PHONY: freeze-sources freeze-synth freeze-assertions freeze-assertions-fail freeze-xcheck
+
+$(FREEZE_DIR)/sources.inputs: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(wildcard tb/*.sv) design.json $(FREEZE_PATCHES) $(FREEZE_RUNS) flow/freeze/design.py,)
+
+# Each patch must apply exactly, without fuzz.
+$(FREEZE_DESIGN): $(FREEZE_DIR)/sources.inputs
+	@rm -rf $(FREEZE_COPY)
+	@mkdir -p $(FREEZE_COPY)
+	@cp -r rtl tb $(FREEZE_COPY)/
+	@for patch in $(FREEZE_PATCHES); do \
+		patch --quiet --fuzz=0 --no-backup-if-mismatch -d $(FREEZE_COPY) -p1 < $$patch || exit 1; \
+	done
+	$(PYTHON) flow/freeze/design.py design.json $(FREEZE_COPY) --runs $(FREEZE_RUNS) > $@
+
+freeze-sources: $(FREEZE_DESIGN)
+
+# The latency assertions on the patched copy, over the trigger run and the forced freeze runs.
+FREEZE_ASSERTION_RUNS ?= trigger $(shell sed -n 's/^+test=\([a-z_]*\).*/\1/p' $(FREEZE_RUNS))
+
+freeze-assertions: $(FREEZE_DESIGN) $(SIM_MEMORIES)
+	@printf '%s\n' $(FREEZE_TOP_RTL) $(SIM_MEMORIES) $(CELL_MODELS) $(FREEZE_COPY)/tb/xeng_model.sv \
+		$(FREEZE_COPY)/tb/xeng_tb.sv > $(FREEZE_DIR)/bench.f
+	@for run in $(FREEZE_ASSERTION_RUNS); do \
+		$(ASSERTION_RUN) $(FREEZE_DIR)/bench.f +test=$$run +period_ns=0.709 > $(FREEZE_DIR)/assertions_$$run.log 2>&1 \
+			|| { tail -20 $(FREEZE_DIR)/assertions_$$run.log; exit 1; }; \
+		echo "$$run: $$(grep -E 'BENCH (PASS|FAIL)' $(FREEZE_DIR)/assertions_$$run.log | tail -1)"; \
+		grep -q 'BENCH PASS' $(FREEZE_DIR)/assertions_$$run.log || exit 1; \
+	done
+
+# A copy whose pin assertion expects the trigger a cycle early must fail the first forced freeze run.
+FREEZE_ASSERTION_BAD = $(FREEZE_DIR)/bad_assertion/xeng_trigger.sv
+$(FREEZE_ASSERTION_BAD): $(FREEZE_DESIGN)
+	@mkdir -p $(dir $@)
+	sed -e 's/!rearm_request, 3))/!rearm_request, 2))/' $(FREEZE_TRIGGER) > $@
+	@grep -q '!rearm_request, 2))' $@
+
+freeze-assertions-fail: $(FREEZE_ASSERTION_BAD) $(SIM_MEMORIES)
+	@printf '%s\n' $(filter-out $(FREEZE_TRIGGER),$(FREEZE_TOP_RTL)) $(FREEZE_ASSERTION_BAD) $(SIM_MEMORIES) \
+		$(CELL_MODELS) $(FREEZE_COPY)/tb/xeng_model.sv $(FREEZE_COPY)/tb/xeng_tb.sv > $(FREEZE_DIR)/bench_bad.f
+	@run=$(word 2,$(FREEZE_ASSERTION_RUNS)); \
+	if $(ASSERTION_RUN) $(FREEZE_DIR)/bench_bad.f +test=$$run +period_ns=0.709 > $(FREEZE_DIR)/assertions_bad.log 2>&1; then \
+		echo "freeze-assertions-fail: the run passed with a wrong latency assertion"; exit 1; fi
+	@grep -m2 -iE 'assert|error' $(FREEZE_DIR)/assertions_bad.log
+	@echo "freeze-assertions-fail: failed as it should"
+
+# No control output may be unknown once reset has acted, on the patched RTL.
+freeze-xcheck: $(FREEZE_DESIGN) $(SIM_MEMORIES)
+	@printf '%s\n' $(FREEZE_TOP_RTL) $(SIM_MEMORIES) $(CELL_MODELS) $(FREEZE_COPY)/tb/xeng_xcheck_tb.sv > $(FREEZE_DIR)/xcheck.f
+	$(XCHECK) $(FREEZE_DIR)/xcheck.f > $(FREEZE_DIR)/xcheck.log 2>&1 || { tail -20 $(FREEZE_DIR)/xcheck.log; exit 1; }
+	@tail -3 $(FREEZE_DIR)/xcheck.log
+
+# SYNTHESIS OF THE PATCHED TOP
+# The same script and settings as the released top, on the patched copy.
+FREEZE_SYNTH = $(FREEZE_DIR)/xeng_top/synth.v
+
+$(FREEZE_DIR)/xeng_top/synth.inputs: FORCE $(FREEZE_DESIGN)
+	$(call stamp,$@,$(FREEZE_TOP_RTL) flow/constraints/xeng_top.sdc tools/synth.tcl,$(filter-out $(THREADS),$(SYNTH)) $(SYNTH_PERIOD) $(xeng_top_MEMORIES) $(xeng_top_BLACKBOXES))
+
+$(FREEZE_SYNTH): $(FREEZE_DIR)/xeng_top/synth.inputs
+	@echo "synthesis of the patched xeng_top at $(SYNTH_PERIOD) ps"
+	@$(SYNTH) top xeng_top out $(FREEZE_DIR)/xeng_top rtl "$(FREEZE_TOP_RTL)" sdc flow/constraints/xeng_top.sdc \
+		memories "$(xeng_top_MEMORIES)" blackboxes "$(xeng_top_BLACKBOXES)" period $(SYNTH_PERIOD) \
+		> $(FREEZE_DIR)/xeng_top/synth.log 2>&1 || { tail -30 $(FREEZE_DIR)/xeng_top/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(FREEZE_DIR)/xeng_top/synth.log
+	@$(PYTHON) flow/checks/cell_mix.py $@ --top xeng_top | tee $(FREEZE_DIR)/xeng_top/cell_mix.txt
+
+freeze-synth: $(FREEZE_SYNTH)
+
+# LAYOUT ROUND
+# The round (FREEZE_STAGE) patches the ECO revision's routed top: the cones of the registers that the patch
+# changes or adds are copied from the patched netlist, and the gates left without a load are removed.
+FREEZE_STAGE ?= freeze709
+FREEZE_PATCH = $(FREEZE_DIR)/patch.txt
+FREEZE_SDC = flow/constraints/xeng_top_freeze.sdc
+FREEZE_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(foreach group,INVBUF SIMPLE AO OA,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib.gz)))
+
+$(FREEZE_PATCH): $(FREEZE_SYNTH) build/xeng_top/synth.v eco/freeze/points.txt flow/freeze/cone_patch.py
+	$(PYTHON) flow/freeze/cone_patch.py --new $(FREEZE_SYNTH) --old build/xeng_top/synth.v \
+		--new-registers $(FREEZE_DIR)/xeng_top/registers.tsv --old-registers build/xeng_top/registers.tsv \
+		--liberty $(FREEZE_LIBERTY) --points eco/freeze/points.txt --out $@ > $(FREEZE_DIR)/patch.log
+	@head -1 $(FREEZE_DIR)/patch.log
+
+$(TOP_DIR)/$(FREEZE_STAGE).odb: $(TOP_DIR)/$(ECO_STAGE).odb $(TOP_DIR)/$(ECO_STAGE).spef $(FREEZE_PATCH) $(FREEZE_SDC) \
+  $(LAYOUT_DIR)/freeze.tcl $(top_eco_inputs)
+	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(call eco_env,$(FREEZE_STAGE),$(ECO_STAGE)) FREEZE_PATCH=$(FREEZE_PATCH) FREEZE_SDC=$(FREEZE_SDC),$(LAYOUT_DIR)/freeze.tcl,$(TOP_DIR)/$(FREEZE_STAGE).log)
+
+$(foreach file,def v spef,$(eval $(TOP_DIR)/$(FREEZE_STAGE).$(file): $(TOP_DIR)/$(FREEZE_STAGE).odb ;))
+$(eval $(call top_gds,$(FREEZE_STAGE),$(ECO_STAGE),$(SLICE_ECO_VIEWS),gds_$(FREEZE_STAGE).log))
+
+.PHONY: freeze-revision
+freeze-revision: $(TOP_DIR)/$(FREEZE_STAGE).gds
+
+# CHECKS OF THE ROUND
+# The round counts against the ECO limits with the ECO revision's two rounds, and its layout is held to
+# 10 um from the base revision's. The frozen check's exceptions in the sign-off configuration must be the
+# round's own list of added, removed and moved cells.
+FREEZE_CONFIG = $(SIGNOFF_DIR)/xeng_top-$(FREEZE_STAGE).toml
+FREEZE_CELLS = $(TOP_DIR)/reports/$(FREEZE_STAGE)_cells.txt
+
+.PHONY: check-eco-rounds-freeze frozen-except check-frozen-except check-fail-frozen-except
+
+check-eco-rounds-freeze: $(TOP_DIR)/$(FREEZE_STAGE).odb check-frozen-except
+	$(eco_rounds) --level xeng_top-$(FREEZE_STAGE) $(foreach round,$(ECO_ROUNDS_xeng_top) $(FREEZE_STAGE),$(TOP_DIR)/$(round).log)
+	$(eco_moves) --level xeng_top-$(FREEZE_STAGE) $(TOP_DIR)/final.def $(TOP_DIR)/$(FREEZE_STAGE).def
+
+frozen-except: $(TOP_DIR)/$(FREEZE_STAGE).odb
+	$(PYTHON) flow/freeze/frozen_except.py $(FREEZE_CELLS) $(FREEZE_CONFIG)
+
+check-frozen-except: $(TOP_DIR)/$(FREEZE_STAGE).odb
+	$(PYTHON) flow/freeze/frozen_except.py --check $(FREEZE_CELLS) $(FREEZE_CONFIG)
+
+check-fail-frozen-except:
+	$(call expect_failure,$(PYTHON) flow/freeze/frozen_except.py --check tests/cases/freeze_cells_extra.txt $(FREEZE_CONFIG),fail_frozen_except)
+
+# EQUIVALENCE OF THE ROUND
+# The round's netlist against the patched RTL, with the hints of the patched synthesis.
+FREEZE_EQUIV = $(FREEZE_DIR)/equiv_$(FREEZE_STAGE)
+
+.PHONY: equiv-freeze
+equiv-freeze: $(FREEZE_EQUIV).pass
+
+$(FREEZE_EQUIV).pass: $(TOP_DIR)/$(FREEZE_STAGE)_proof.v $(FREEZE_DESIGN) $(FREEZE_SYNTH)
+	@rm -f $@
+	@echo "equivalence of $< with the patched RTL"
+	@RTL_FILES="$(FREEZE_TOP_RTL)" BLACKBOXES="$(xeng_top_BLACKBOXES)" MEMORIES="$(xeng_top_MEMORIES)" \
+		CLOCKS="$(xeng_top_CLOCKS)" HINTS=$(FREEZE_DIR)/xeng_top/hints \
+		$(EQUIV) xeng_top $< $(FREEZE_EQUIV) > $(FREEZE_EQUIV).log 2>&1 || { tail -20 $(FREEZE_EQUIV).log; exit 1; }
+	@grep -i 'verdict' $(FREEZE_EQUIV).log | tail -1 | tee $@
+
+# SCAN OF THE ROUND
+# The round's chains are traced on its layout, and the shift simulation runs through every chain of the
+# round's top with the ECO revision's slice.
+FREEZE_SCAN = $(SCAN_DIR)/$(FREEZE_STAGE)
+FREEZE_CHAINS = $(TOP_DIR)/$(FREEZE_STAGE)_scan_chains.txt
+
+.PHONY: check-scan-freeze scan-shift-freeze
+check-scan-freeze: $(FREEZE_CHAINS)
+
+$(FREEZE_CHAINS): $(TOP_DIR)/$(FREEZE_STAGE).def $(SLICE_ECO_VIEWS)/xeng_slice.lef
+	$(call layout_check,scan_chains,$<,scan_$(FREEZE_STAGE),CHECK_LEFS="$(SLICE_ECO_VIEWS)/xeng_slice.lef" \
+		CHECK_CHAINS="$(TOP_CHAINS)" CHECK_BLOCK_CHAINS="$(TOP_BLOCK_CHAINS)" CHECK_SYNCS=$(FREEZE_DIR)/xeng_top/synchronizers.txt)
+	sed -n 's/^chain \(scan_in\[[0-9]*\]\) -> \(scan_out\[[0-9]*\]\): \([0-9]*\) flops on \(.*\)$$/\1 -> \2 on \4: \3 flops/p' \
+		$(CHECK_LOGS)/scan_$(FREEZE_STAGE).log > $@
+	@test "$$(wc -l < $@)" = 4
+
+$(FREEZE_SCAN)/xeng_top.v: $(TOP_DIR)/$(FREEZE_STAGE).v
+	@mkdir -p $(dir $@)
+	grep -vE '^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$' $< > $@
+
+$(FREEZE_SCAN)/xeng_slice.v: $(SLICE_DIR)/$(ECO_STAGE).v
+	@mkdir -p $(dir $@)
+	grep -vE '^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$' $< > $@
+
+$(FREEZE_SCAN)/xeng_top.f: $(SCAN_DIR)/models.f $(SIM_MEMORIES) $(FREEZE_SCAN)/xeng_slice.v $(FREEZE_SCAN)/xeng_top.v \
+		build/xeng_slice/scan_chains.txt $(FREEZE_CHAINS)
+	@{ cat $(SCAN_DIR)/models.f; \
+		printf '%s\n' $(SIM_MEMORIES) $(FREEZE_SCAN)/xeng_slice.v $(FREEZE_SCAN)/xeng_top.v tb/xeng_scan_check.sv \
+			tb/xeng_scan_top_tb.sv; \
+		$(call scan_lengths,build/xeng_slice/scan_chains.txt) \
+			| awk '{for (k = 0; k < 4; k++) print "+length" 4 * k + $$1 "=" $$2}'; \
+		$(call scan_lengths,$(FREEZE_CHAINS)) | awk '{print "+length" $$1 "=" $$2}'; \
+		slices=$$(grep -c '^ *xeng_slice ' $(FREEZE_SCAN)/xeng_top.v); \
+		echo "+scan_flops=$$(( $$($(call scan_flops,$(FREEZE_SCAN)/xeng_top.v)) \
+			+ slices * $$($(call scan_flops,$(FREEZE_SCAN)/xeng_slice.v)) ))"; } > $@
+
+scan-shift-freeze: $(FREEZE_SCAN)/xeng_top.f
+	$(call scan_run,$(SCAN_SHIFT_TOP),$<,$(FREEZE_SCAN)/xeng_top.log)

@@ -1,0 +1,523 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/parasitics.tcl
+set ::clock_tree_built 1
+set eco_from $::env(ECO_FROM)
+set eco_stage $::env(ECO_STAGE)
+set eco_period $::env(CLK_PERIOD)
+# The revision's own constraints come on top of the level's, each time those are read.
+proc read_freeze_constraints {} {
+  read_sdc $::env(FREEZE_SDC)
+}
+
+read_stage $eco_from
+read_freeze_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $build_dir/reports
+set block [ord::get_db_block]
+
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/$eco_from.spef
+}
+refresh_port_budgets
+read_freeze_constraints
+report_timing_at ${eco_stage}_before $eco_period
+report_hold ${eco_stage}_before
+
+# BASELINE
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Cells whose outputs drive nothing before the patch are not the patch's to remove.
+proc is_dead {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match {*DFF*} [$master getName]]
+      || [string match {SDF*} [$master getName]] || [string match {ICG*} [$master getName]]
+      || [string match {TAPCELL*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
+    return 0
+  }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+      return 0
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+set dead_before {}
+foreach inst [$block getInsts] {
+  if {[is_dead $inst]} {
+    dict set dead_before [$inst getName] 1
+  }
+}
+
+# PATCH
+# The incremental global route follows every change from here on.
+global_route -start_incremental
+
+# The patch names each copied cell, its output net and the source of each input: a copied net, a
+# register's output, a port, a box pin or a constant. Added flops come first, so that cones can read them.
+proc patch_net {kind args} {
+  set block [ord::get_db_block]
+  switch $kind {
+    net {
+      set net [$block findNet [lindex $args 0]]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [lindex $args 0]]
+        dict set ::new_nets [$net getName] 1
+      }
+      return $net
+    }
+    register {
+      set inst [$block findInst [lindex $args 0]]
+      if {$inst eq "NULL"} {
+        error "patch: no register [lindex $args 0]"
+      }
+      return [[$inst findITerm QN] getNet]
+    }
+    port {
+      return [[$block findBTerm [lindex $args 0]] getNet]
+    }
+    pin {
+      set iterm [[$block findInst [lindex $args 0]] findITerm [lindex $args 1]]
+      return [$iterm getNet]
+    }
+    tie {
+      set master [expr {[lindex $args 0] ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+      set pin [expr {[lindex $args 0] ? "H" : "L"}]
+      set name freeze_tie[incr ::tie_count]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      dict set ::new_nets [$net getName] 1
+      [$inst findITerm $pin] connect $net
+      lappend ::added_cells $inst
+      return $net
+    }
+  }
+  error "patch: unknown source $kind"
+}
+
+set tie_count 0
+set new_nets {}
+set added_cells {}
+set added_flops {}
+set rewired {}
+set patch [open $::env(FREEZE_PATCH)]
+while {[gets $patch line] >= 0} {
+  set fields [split $line \t]
+  set rest [lrange $fields 1 end]
+  switch [lindex $fields 0] {
+    flop {
+      lassign $rest name master clock_kind clock_source siblings
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      [$inst findITerm QN] connect [odb::dbNet_create $block ${name}_q]
+      dict set new_nets ${name}_q 1
+      lappend added_cells $inst
+      lappend added_flops [list $inst [split $siblings ,]]
+    }
+    cell {
+      lassign $rest name master
+      lappend added_cells [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    }
+    output {
+      lassign $rest name pin net
+      [[$block findInst $name] findITerm $pin] connect [patch_net net $net]
+    }
+    input {
+      lassign $rest name pin
+      [[$block findInst $name] findITerm $pin] connect [patch_net {*}[lrange $rest 2 end]]
+    }
+    drive {
+      lassign $rest name pin
+      set iterm [[$block findInst $name] findITerm $pin]
+      $iterm disconnect
+      $iterm connect [patch_net {*}[lrange $rest 2 end]]
+      lappend rewired $name
+    }
+    default {
+      error "patch: unknown line $line"
+    }
+  }
+}
+close $patch
+puts "eco: patch adds [llength $added_cells] cells ([llength $added_flops] flops) and drives [llength $rewired] pins anew"
+
+# DEAD GATES
+# Gates that the patch left without a load go, until none is left.
+set removed_names {}
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $dead_before [$inst getName]] && [is_dead $inst]} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    lappend removed_names [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+puts "eco: [llength $removed_names] dead gates removed"
+
+# PLACES OF THE NEW CELLS
+# Each new cell starts at the mean place of the placed cells on its nets. Then, over some passes, every
+# new cell moves to the mean place of all cells on its nets, new ones included, so that a cone gathers
+# between its sources and its register instead of scattering.
+proc net_cells {inst} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend cells [$other getInst]
+      }
+    }
+  }
+  return $cells
+}
+
+proc mean_place {inst placed_only} {
+  set xs {}
+  set ys {}
+  foreach other [net_cells $inst] {
+    if {[$other getPlacementStatus] in {PLACED LOCKED FIRM FIXED}
+        && (!$placed_only || ![dict exists $::new_places [$other getName]])} {
+      lassign [$other getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set new_places {}
+foreach inst $added_cells {
+  dict set new_places [$inst getName] 1
+}
+set unplaced $added_cells
+for {set pass 0} {$pass < 8 && [llength $unplaced] > 0} {incr pass} {
+  set waiting {}
+  foreach inst $unplaced {
+    set place [mean_place $inst [expr {$pass == 0}]]
+    if {$place eq {}} {
+      lappend waiting $inst
+      continue
+    }
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $waiting
+}
+if {[llength $unplaced] > 0} {
+  error "patch: [llength $unplaced] new cells have no placed neighbour"
+}
+for {set pass 0} {$pass < 30} {incr pass} {
+  foreach inst $added_cells {
+    $inst setLocation {*}[mean_place $inst 0]
+  }
+}
+
+# CLOCK AND SCAN OF THE NEW FLOPS
+# A new flop takes the clock net of its nearest sibling, a leaf of the tree, and goes into the sibling's
+# scan chain just ahead of it, so that chains stay on one clock.
+foreach entry $added_flops {
+  lassign $entry flop siblings
+  lassign [$flop getLocation] x y
+  set nearest {}
+  set best 1e30
+  foreach name $siblings {
+    set sibling [$block findInst $name]
+    if {$sibling eq "NULL"} {
+      error "patch: no sibling $name"
+    }
+    lassign [$sibling getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $sibling
+    }
+  }
+  if {$nearest eq {}} {
+    error "patch: [$flop getName] has no sibling"
+  }
+  [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
+  set scan_input [$nearest findITerm SI]
+  set chain_net [$scan_input getNet]
+  [$flop findITerm SI] connect $chain_net
+  $scan_input disconnect
+  $scan_input connect [[$flop findITerm QN] getNet]
+  puts "eco: [$flop getName] on the clock and chain of [$nearest getName]"
+}
+
+# LEGALIZATION
+# Only the new cells move onto free sites. The others are locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {60 30}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# TAPS
+# A net of the released layout whose new loads lie far from its driver would carry them on its extracted
+# wire, which the repair cannot see. Such loads hang on a buffer beside the driver instead.
+set tap_count 0
+set tap_cells {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [string match freeze_* [$net getName]]} {
+    continue
+  }
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[dict exists $new_places [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq {} || [llength $loads] == 0} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  set far 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    if {[um [expr {abs($lx - $dx) + abs($ly - $dy)}]] > $freeze_tap_distance} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $freeze_tap_cell] freeze_tap[incr tap_count]]
+  set tap_net [odb::dbNet_create $block freeze_tap${tap_count}_net]
+  dict set new_nets [$tap_net getName] 1
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  $tap setLocation $dx $dy
+  $tap setPlacementStatus PLACED
+  lappend tap_cells $tap
+  dict set new_places [$tap getName] 1
+}
+lappend added_cells {*}$tap_cells
+puts "eco: $tap_count nets hand their far new loads to a buffer beside the driver"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $tap_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {60 30}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The placement drops the extracted parasitics, so every net is estimated from it, and the nets that the
+# round starts with read their extraction again.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/$eco_from.spef
+}
+
+# REPAIR
+# The new nets get their slew and load limits met, and setup and hold are repaired with sizing,
+# threshold swaps and buffers only. The slew repair estimates every net from the placement, so it would
+# buffer long channel nets that met their limits at sign-off: the released nets are held meanwhile. The
+# hooks keep the setup repair to the cells of failing paths.
+set freeze_setup_options {}
+set freeze_hold_options {}
+run_hooks freeze_start
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design -slew_margin 0 -cap_margin 0
+foreach net $held {
+  $net setDoNotTouch 0
+}
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -setup_margin [set ${eco_stage}_setup_margin] {*}$freeze_setup_options
+repair_timing -hold -hold_margin [set ${eco_stage}_hold_margin] {*}$freeze_hold_options
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $eco_max_move
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTING
+# Nets of new, changed and rewired cells lose their wires and are routed again.
+set touched_nets {}
+foreach inst [concat $changed [lmap name $rewired {$block findInst $name}]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+foreach entry $added_flops {
+  foreach name [lindex $entry 1] {
+    set net [[[$block findInst $name] findITerm SI] getNet]
+    dict set touched_nets [$net getName] $net
+  }
+}
+foreach net [dict values $touched_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/${eco_stage}_congestion.rpt
+detailed_route -output_drc $reports/${eco_stage}_drc.rpt -verbose 1
+
+# The router leaves some violations beside the new cells after its first call, and a further call goes
+# on from its wires.
+for {set call 1} {$call < 4 && [count_markers $reports/${eco_stage}_drc.rpt] > 0} {incr call} {
+  detailed_route -output_drc $reports/${eco_stage}_drc.rpt -verbose 1
+}
+
+# Rerouted nets can break antenna rules again, so repair and route once more where they do.
+set antennas [check_antennas -report_file $reports/${eco_stage}_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas
+  detailed_route -output_drc $reports/${eco_stage}_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $reports/${eco_stage}_antennas.rpt]
+}
+puts "routing: $antennas antenna violations"
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# COUNT
+set added 0
+set resized 0
+set moved 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* $name]} {
+    continue
+  }
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $before $name] master x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [um [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {$distance > 0} {
+    incr moved
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set touched [expr {$added + $resized + $moved + $removed}]
+puts [format "eco: %d instances touched (%d added, %d resized, %d moved, %d removed), %.2f%% of %d, farthest move %.2f um" \
+  $touched $added $resized $moved $removed [expr {100.0 * $touched / [dict size $before]}] [dict size $before] $farthest]
+if {$farthest > $eco_max_move} {
+  error [format "a cell moved %.2f um, over the limit of %s um" $farthest $eco_max_move]
+}
+
+# CELL LISTS
+# Added, removed and moved cells, for the frozen check's exceptions.
+set lists [open $reports/${eco_stage}_cells.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* $name]} {
+    continue
+  }
+  if {![dict exists $before $name]} {
+    puts $lists "added\t$name\t[[$inst getMaster] getName]"
+  } elseif {[lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+    puts $lists "moved\t$name\t[[$inst getMaster] getName]"
+  }
+}
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $lists "removed\t$name\t[lindex [dict get $before $name] 0]"
+  }
+}
+close $lists
+
+write_stage $eco_stage
+write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/$eco_stage.v
+
+# PARASITICS
+extract_view_parasitics $eco_stage
+extract_stage $eco_stage
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/$eco_stage.spef
+}
+refresh_port_budgets
+read_freeze_constraints
+
+# REPORTS
+report_route_violations $reports/${eco_stage}_drc.rpt
+report_timing_at ${eco_stage}_after $eco_period
+report_stage $eco_stage
+report_clock_tree $eco_stage
+report_ir_drop $eco_stage
