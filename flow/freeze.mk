@@ -178,3 +178,25 @@ $(FREEZE_SCAN)/xeng_top.f: $(SCAN_DIR)/models.f $(SIM_MEMORIES) $(FREEZE_SCAN)/x
 
 scan-shift-freeze: $(FREEZE_SCAN)/xeng_top.f
 	$(call scan_run,$(SCAN_SHIFT_TOP),$<,$(FREEZE_SCAN)/xeng_top.log)
+
+# FLAT TIMING OF THE ROUND
+# Both levels at 709 ps on the round's top and the ECO revision's slice, with the revision's constraints
+# in function.
+FREEZE_FLAT = build/flat_$(FREEZE_STAGE)
+freeze_flat_env = FLAT_SLICE_NETLIST=$(SLICE_DIR)/$(ECO_STAGE).v FLAT_TOP_NETLIST=$(TOP_DIR)/$(FREEZE_STAGE).v \
+	FLAT_SLICE_SPEF=$(SLICE_DIR)/$(ECO_STAGE).spef FLAT_TOP_SPEF=$(TOP_DIR)/$(FREEZE_STAGE).spef CLK_PERIOD=$(ECO_PERIOD)
+
+.PHONY: flat-timing-freeze
+flat-timing-freeze: $(TOP_DIR)/$(FREEZE_STAGE).v $(TOP_DIR)/$(FREEZE_STAGE).spef $(SLICE_DIR)/$(ECO_STAGE).v \
+		$(SLICE_DIR)/$(ECO_STAGE).spef flow/checks/flat_timing.tcl $(FREEZE_SDC)
+	@mkdir -p $(FREEZE_FLAT)
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do for view in block flat; do \
+		sdc="flow/constraints/xeng_top.sdc $(FREEZE_SDC)"; [ $$mode = func ] || sdc=flow/constraints/xeng_top_$$mode.sdc; \
+		log=$(FREEZE_FLAT)/$${view}_$${mode}_$$corner.log; \
+		$(freeze_flat_env) FLAT_VIEW=$$view FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC="$$sdc" \
+			FLAT_SLICE_LIB=$(SLICE_ECO_VIEWS)/xeng_slice_$$corner.lib FLAT_REPORTS=$(FREEZE_FLAT) \
+			FLAT_PENDING=$(SIGNOFF_DIR)/pending $(PNR) flow/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
+		grep -aE '^(timing|PASS|LISTED|FAIL)' $$log || tail -5 $$log; \
+	done; done; done; \
+	exit $$status

@@ -42,7 +42,9 @@ report_parasitic_annotation
 # CONSTRAINTS
 # The port budgets are taken at the mean clock arrival of the tree, which needs the propagated clocks.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+foreach sdc $::env(FLAT_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 # The top's constraints derate only its own memory. The slices' memories have typical views too and take
 # the same doubled derate as in the slice's constraints.
