@@ -27,3 +27,6 @@ ASSERTION_RUN = $(SIMULATOR) sim --top xeng_tb --seed 1 -f
 # Gate level in four states, with the cells' specify blocks off.
 SCAN_SHIFT_SLICE = $(SIMULATOR) sim -nospecify --threads $(THREADS) --top xeng_scan_slice_tb --seed 1 -f
 SCAN_SHIFT_TOP = $(SIMULATOR) sim -nospecify --threads $(THREADS) --top xeng_scan_top_tb --seed 1 -f
+
+# FOUR-STATE RESET CHECK ON A NETLIST
+XCHECK_NETLIST = $(SIMULATOR) sim -nospecify --threads $(THREADS) --top xeng_xcheck_tb --seed 1 -f
