@@ -28,6 +28,8 @@ ECO_PERIOD ?= 709
 ECO_STAGE ?= eco709
 SPEED_PERIOD ?= 690
 SPEED_STAGE ?= eco690
+# The forced freeze revision patches the ECO revision's top at 709 ps.
+FREEZE_STAGE ?= freeze709
 xeng_slice_RTL = $(SLICE_RTL)
 xeng_slice_MEMORIES = fakeram_256x64 fakeram_256x128
 xeng_slice_BLACKBOXES =
@@ -336,16 +338,18 @@ flat-timing-fail: $(flat_inputs) flow/checks/flat_timing.tcl
 # only the slice's finished files (flow/signoff.sh). A failing step does not stop the steps after it, and
 # a layout stage that failed is not tried again by the later steps. A new layout target goes into
 # SIGNOFF_SLICE_LAYOUTS or SIGNOFF_TOP_LAYOUTS. Each level's configurations run base revision first, then
-# the ECO revision's (LEVEL-eco), then the speed grade's (LEVEL-eco690).
+# the ECO revision's (LEVEL-eco), then the speed grade's (LEVEL-eco690). The top's four configurations run
+# two at a time, the base and speed grade in one lane and the ECO and forced freeze revisions in the other,
+# which the memory at their peak allows (runs/release-1.2.rst).
 SIGNOFF_SLICE_LAYOUTS ?= gds-slice views-slice eco-slice eco-revision-slice speed-revision-slice
-SIGNOFF_TOP_LAYOUTS ?= gds-top eco-top eco-revision-top speed-revision-top
+SIGNOFF_TOP_LAYOUTS ?= gds-top eco-top eco-revision-top speed-revision-top freeze-revision
 SIGNOFF_OWN ?= xcheck scan-shift flat-timing flat-timing-eco flat-timing-eco690 checks checks-eco checks-cells-routed \
-	checks-slack checks-slack-eco checks-slack-eco690 checks-route checks-ir checks-ir-eco
-SIGNOFF_CONFIGS = $(LEVELS) $(addsuffix -eco,$(LEVELS)) $(addsuffix -$(SPEED_STAGE),$(LEVELS))
+	checks-slack checks-slack-eco checks-slack-eco690 checks-route checks-ir checks-ir-eco checks-freeze
+SIGNOFF_CONFIGS = $(LEVELS) $(addsuffix -eco,$(LEVELS)) $(addsuffix -$(SPEED_STAGE),$(LEVELS)) xeng_top-$(FREEZE_STAGE)
 signoff_configs = $(addprefix signoff-,$(1) $(1)-eco $(1)-$(SPEED_STAGE))
 signoff_kept = synth.v floorplan.odb grid.odb place.odb cts.odb groute.odb route.odb final.odb eco.odb final.gds \
 	$(ECO_STAGE)_1.odb $(ECO_STAGE)_1.gds $(ECO_STAGE).odb $(ECO_STAGE).gds $(SPEED_STAGE)_1.odb $(SPEED_STAGE).odb \
-	$(SPEED_STAGE).gds
+	$(SPEED_STAGE).gds $(FREEZE_STAGE).odb $(FREEZE_STAGE).gds
 signoff_keep = $(foreach level,$(LEVELS),$(foreach file,$(signoff_kept),-o build/$(level)/$(file)))
 
 .PHONY: signoff signoff-layouts signoff-layouts-slice signoff-layouts-top $(addprefix signoff-,$(SIGNOFF_CONFIGS))
@@ -360,7 +364,9 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 
 signoff:
 	@LANE_KEEP="$(signoff_keep)" LANE_SLICE_LAYOUTS=signoff-layouts-slice LANE_TOP_LAYOUTS=signoff-layouts-top \
-		LANE_SLICE_CONFIGS="$(call signoff_configs,xeng_slice)" LANE_TOP_CONFIGS="$(call signoff_configs,xeng_top)" \
+		LANE_SLICE_CONFIGS="$(call signoff_configs,xeng_slice)" \
+		LANE_TOP_CONFIGS="signoff-xeng_top signoff-xeng_top-$(SPEED_STAGE)" \
+		LANE_TOP_BESIDE="signoff-xeng_top-eco signoff-xeng_top-$(FREEZE_STAGE)" \
 		LANE_OWN_CHECKS="$(SIGNOFF_OWN)" MAKE="$(MAKE)" flow/signoff.sh
 
 # HAND-OFF

@@ -200,3 +200,28 @@ flat-timing-freeze: $(TOP_DIR)/$(FREEZE_STAGE).v $(TOP_DIR)/$(FREEZE_STAGE).spef
 		grep -aE '^(timing|PASS|LISTED|FAIL)' $$log || tail -5 $$log; \
 	done; done; done; \
 	exit $$status
+
+# FOUR-STATE RESET CHECK OF THE ROUND
+# The reset check's testbench on the round's netlist, with the ECO revision's slice and the cells' models.
+.PHONY: freeze-xcheck-netlist
+freeze-xcheck-netlist: $(SCAN_DIR)/models.f $(SIM_MEMORIES) $(FREEZE_SCAN)/xeng_slice.v $(FREEZE_SCAN)/xeng_top.v
+	@{ cat $(SCAN_DIR)/models.f; printf '%s\n' $(SIM_MEMORIES) $(FREEZE_SCAN)/xeng_slice.v $(FREEZE_SCAN)/xeng_top.v \
+		tb/xeng_xcheck_tb.sv; } > $(FREEZE_SCAN)/xcheck.f
+	$(XCHECK_NETLIST) $(FREEZE_SCAN)/xcheck.f > $(FREEZE_SCAN)/xcheck.log 2>&1 \
+		|| { tail -20 $(FREEZE_SCAN)/xcheck.log; exit 1; }
+	@grep -E '^XCHECK' $(FREEZE_SCAN)/xcheck.log
+
+# SLACK, DROP AND THRESHOLD MIX OF THE ROUND
+.PHONY: check-slack-freeze check-ir-freeze check-cells-freeze checks-freeze
+check-slack-freeze: $(TOP_DIR)/$(FREEZE_STAGE).odb
+	$(PYTHON) flow/checks/flow_slack.py --level xeng_top --period $(ECO_PERIOD) $(TOP_DIR)/$(FREEZE_STAGE).log
+
+check-ir-freeze: $(TOP_DIR)/$(FREEZE_STAGE).odb
+	$(PYTHON) flow/checks/flow_ir.py --level xeng_top-$(FREEZE_STAGE) --limit $(IR_LIMIT_xeng_top) $(TOP_DIR)/$(FREEZE_STAGE).log
+
+check-cells-freeze: $(TOP_DIR)/$(FREEZE_STAGE).def
+	$(PYTHON) flow/checks/cell_mix.py $<
+
+# The round's own checks, a step of make signoff.
+checks-freeze: freeze-xcheck freeze-xcheck-netlist freeze-assertions equiv-freeze scan-shift-freeze flat-timing-freeze \
+	check-slack-freeze check-ir-freeze check-cells-freeze

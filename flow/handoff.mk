@@ -5,7 +5,7 @@
 HANDOFF_DIR ?= build/handoff
 # Largest difference in ps allowed between the top's model and its netlist.
 HANDOFF_BOUND ?= 5
-HANDOFF_REVISIONS = base $(ECO_STAGE) $(SPEED_STAGE)
+HANDOFF_REVISIONS = base $(ECO_STAGE) $(SPEED_STAGE) $(FREEZE_STAGE)
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_COMPARED = SS FF
 SIGNOFF_OUT ?= build/signoff
@@ -27,6 +27,20 @@ handoff_period_$(SPEED_STAGE) = $(SPEED_PERIOD)
 handoff_config_$(SPEED_STAGE) = -$(SPEED_STAGE)
 handoff_slice_views_$(SPEED_STAGE) = $(SLICE_SPEED_VIEWS)
 handoff_top_views_$(SPEED_STAGE) = $(TOP_DIR)/views_$(SPEED_STAGE)
+# The forced freeze revision's slice is the ECO revision's, with its layout and sign-off run, and its
+# top's constraints in function take the revision's own on top.
+handoff_stage_$(FREEZE_STAGE) = $(FREEZE_STAGE)
+handoff_period_$(FREEZE_STAGE) = $(ECO_PERIOD)
+handoff_config_$(FREEZE_STAGE) = -$(FREEZE_STAGE)
+handoff_slice_views_$(FREEZE_STAGE) = $(SLICE_ECO_VIEWS)
+handoff_top_views_$(FREEZE_STAGE) = $(TOP_DIR)/views_$(FREEZE_STAGE)
+handoff_stage_$(FREEZE_STAGE)_xeng_slice = $(ECO_STAGE)
+handoff_config_$(FREEZE_STAGE)_xeng_slice = -eco
+handoff_extra_sdc_$(FREEZE_STAGE)_xeng_top = flow/constraints/xeng_top_freeze.sdc
+
+# $(call level_stage,REVISION,LEVEL) and $(call level_config,REVISION,LEVEL)
+level_stage = $(or $(handoff_stage_$(1)_$(2)),$(handoff_stage_$(1)))
+level_config = $(if $(handoff_stage_$(1)_$(2)),$(handoff_config_$(1)_$(2)),$(handoff_config_$(1)))
 
 handoff_notch = $$(sed -n 's/.*notch from x \([0-9.]*\) and y \([0-9.]*\).*/\1,\2/p' $(TOP_DIR)/floorplan.log)
 handoff_copy = cp $< $@.part && mv $@.part $@
@@ -130,8 +144,8 @@ endef
 # $(call handoff_level_rules,REVISION,LEVEL)
 define handoff_level_rules
 handoff_$(1)_$(2) := $(HANDOFF_DIR)/$(1)/$(2)
-handoff_$(1)_$(2)_signoff := $(SIGNOFF_OUT)/$(2)$(handoff_config_$(1))
-handoff_$(1)_$(2)_layout := build/$(2)/$(handoff_stage_$(1))
+handoff_$(1)_$(2)_signoff := $(SIGNOFF_OUT)/$(2)$(call level_config,$(1),$(2))
+handoff_$(1)_$(2)_layout := build/$(2)/$(call level_stage,$(1),$(2))
 
 $$(handoff_$(1)_$(2))/$(2).gds: $$(handoff_$(1)_$(2)_layout).gds
 	@mkdir -p $$(dir $$@)
@@ -150,12 +164,12 @@ $$(handoff_$(1)_$(2))/$(2).v: $$(handoff_$(1)_$(2)_layout).v $$(handoff_$(1)_$(2
 # Each mode's constraints as the timer reads them on the routed layout with sign-off's slow extraction,
 # with the period of the revision and every port budget written out.
 handoff_$(1)_$(2)_env = $(if $(filter xeng_top,$(2)),$(top_env) SLICE_VIEWS=$(handoff_slice_views_$(1)),$(slice_env)) \
-  CLK_PERIOD=$(handoff_period_$(1)) STAGE=$(handoff_stage_$(1)) HANDOFF_SPEF=$$(handoff_$(1)_$(2)_signoff)/parasitics/SS.spef
+  CLK_PERIOD=$(handoff_period_$(1)) STAGE=$(call level_stage,$(1),$(2)) HANDOFF_SPEF=$$(handoff_$(1)_$(2)_signoff)/parasitics/SS.spef
 
 $$(handoff_$(1)_$(2))/$(2)_func.sdc: flow/constraints/$(2).sdc $(HANDOFF_SCRIPTS)/constraints.tcl \
   $$(handoff_$(1)_$(2)_layout).odb $$(handoff_$(1)_$(2)_signoff)/parasitics/SS.spef
 	@mkdir -p $$(dir $$@)
-	$$(call run_stage,$$(handoff_$(1)_$(2)_env) SDC_FILE=$$< HANDOFF_SDC=$$@.part,$(HANDOFF_SCRIPTS)/constraints.tcl,$(HANDOFF_DIR)/logs/$(1)_$$(notdir $$@).log)
+	$$(call run_stage,$$(handoff_$(1)_$(2)_env) SDC_FILE=$$< HANDOFF_EXTRA_SDC="$(handoff_extra_sdc_$(1)_$(2))" HANDOFF_SDC=$$@.part,$(HANDOFF_SCRIPTS)/constraints.tcl,$(HANDOFF_DIR)/logs/$(1)_$$(notdir $$@).log)
 	@mv $$@.part $$@
 
 $$(handoff_$(1)_$(2))/$(2)_shift.sdc: flow/constraints/$(2)_shift.sdc $(HANDOFF_SCRIPTS)/constraints.tcl \
@@ -174,7 +188,7 @@ $$(handoff_$(1)_$(2))/pin_order.txt: $$(handoff_$(1)_$(2)_layout).def flow/check
 # and at the top the slice's views too.
 $$(handoff_$(1)_$(2))/signoff.txt: $$(handoff_$(1)_$(2)_signoff)/report.json $(HANDOFF_SCRIPTS)/signoff_record.py \
   $$(handoff_$(1)_$(2)_layout).def $$(handoff_$(1)_$(2)_layout).gds \
-  $(if $(filter xeng_top,$(2)),$(SLICE_DIR)/$(handoff_stage_$(1)).gds $(handoff_slice_views_$(1))/xeng_slice.lef \
+  $(if $(filter xeng_top,$(2)),$(SLICE_DIR)/$(call level_stage,$(1),xeng_slice).gds $(handoff_slice_views_$(1))/xeng_slice.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(handoff_slice_views_$(1))/xeng_slice_$(corner).lib))
 	@mkdir -p $$(dir $$@)
 	$$(PYTHON) $(HANDOFF_SCRIPTS)/signoff_record.py $$< --judged $$(wordlist 3,$$(words $$^),$$^) -o $$@.part

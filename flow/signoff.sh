@@ -32,11 +32,16 @@ lane "$summary/3" -k $LANE_TOP_LAYOUTS
 wait "$slice_lane"
 
 # TOP SIGN-OFF AND OWN CHECKS
-lane "$summary/4" "$LANE_KEEP" $LANE_TOP_CONFIGS $LANE_OWN_CHECKS
+# The top's configurations run in two lanes, whose peak memory together fits the machine.
+lane "$summary/4" "$LANE_KEEP" $LANE_TOP_CONFIGS &
+top_lane=$!
+lane "$summary/5" "$LANE_KEEP" $LANE_TOP_BESIDE
+wait "$top_lane"
+lane "$summary/6" "$LANE_KEEP" $LANE_OWN_CHECKS
 
 echo
 echo "sign-off steps"
-cat "$summary"/1 "$summary"/3 "$summary"/2 "$summary"/4
+cat "$summary"/1 "$summary"/3 "$summary"/2 "$summary"/4 "$summary"/5 "$summary"/6
 passed=$(cat "$summary"/* | grep -c ' passed ')
 failed=$(cat "$summary"/* | grep -c ' FAILED ')
 echo "signoff: $passed passed, $failed failed"

@@ -241,7 +241,8 @@ check-fail-ir:
 # configurations, each 16 um pad as boxes along its strap. bump-sources writes them into the marked block of
 # each configuration, and check-bump-sources compares that block with the layout.
 BUMP_FILES = build/xeng_top/reports/final_bumps_VDD.loc build/xeng_top/reports/final_bumps_VSS.loc
-BUMP_CONFIGS = $(SIGNOFF_DIR)/xeng_top.toml $(SIGNOFF_DIR)/xeng_top-eco.toml $(SIGNOFF_DIR)/xeng_top-eco690.toml
+BUMP_CONFIGS = $(SIGNOFF_DIR)/xeng_top.toml $(SIGNOFF_DIR)/xeng_top-eco.toml $(SIGNOFF_DIR)/xeng_top-eco690.toml \
+	$(SIGNOFF_DIR)/xeng_top-freeze709.toml
 bump_sources = $(PYTHON) flow/checks/bump_sources.py --settings flow/layout/xeng_top.tcl
 
 .PHONY: bump-sources check-bump-sources check-fail-bump-sources

@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_stage $stage
 read_spef $::env(HANDOFF_SPEF)
 refresh_port_budgets
+foreach sdc [expr {[info exists ::env(HANDOFF_EXTRA_SDC)] ? $::env(HANDOFF_EXTRA_SDC) : {}}] {
+  read_sdc $sdc
+}
 
 # CONSTRAINTS
 write_sdc -no_timestamp -digits 3 $::env(HANDOFF_SDC)
