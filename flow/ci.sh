@@ -32,8 +32,16 @@ function_checks() {
 }
 
 # FUNCTION
-# The testbench, coverage and mutants run beside the layout flow.
-(function_checks xeng_top > "$logs/function_top.log" 2>&1; echo $? > "$logs/function_top.rc") &
+# The testbench, coverage and mutants run beside the layout flow, and then the forced freeze revision's
+# patched testbench on its patched RTL, whose copy is made first.
+step freeze-sources make freeze-sources
+(
+    function_checks xeng_top > "$logs/function_top.log" 2>&1
+    echo $? > "$logs/function_top.rc"
+    signoff run signoff/xeng_top-freeze709.toml --only lock,design,bench -j 6 --out "$logs/signoff_freeze709" \
+        > "$logs/function_freeze.log" 2>&1
+    echo $? > "$logs/function_freeze.rc"
+) &
 function_job=$!
 
 # FLOW AT FULL SIZE
@@ -57,20 +65,24 @@ step four-state-reset make xcheck
 step four-state-reset-on-bad-input make xcheck-fail
 step latency-assertions make assertions
 step latency-assertions-on-bad-input make assertions-fail
+step freeze-four-state-reset make freeze-xcheck
+step freeze-latency-assertions make freeze-assertions
+step freeze-latency-assertions-on-bad-input make freeze-assertions-fail
 
 wait "$function_job"
-cp "$logs/function_top.log" "$logs/function-top.log"
-if [ "$(cat "$logs/function_top.rc")" = 0 ]; then
-    passed=$((passed + 1))
-    echo "== function-top"
-    echo "   passed"
-else
-    failed=$((failed + 1))
-    failures+=("function-top")
-    echo "== function-top"
-    echo "   FAILED, last lines of $logs/function_top.log:"
-    tail -15 "$logs/function_top.log" | sed 's/^/   | /'
-fi
+for job in top freeze; do
+    cp "$logs/function_$job.log" "$logs/function-$job.log"
+    echo "== function-$job"
+    if [ "$(cat "$logs/function_$job.rc")" = 0 ]; then
+        passed=$((passed + 1))
+        echo "   passed"
+    else
+        failed=$((failed + 1))
+        failures+=("function-$job")
+        echo "   FAILED, last lines of $logs/function_$job.log:"
+        tail -15 "$logs/function_$job.log" | sed 's/^/   | /'
+    fi
+done
 step function-slice function_checks xeng_slice
 
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
