@@ -389,3 +389,89 @@ round's script beside it.
      - The top's settings stop a stage when the file is missing.
      - The path report of the top, run once with an empty view folder,
        stopped on it (runs/speed-grade.rst).
+
+Forced freeze review
+--------------------
+
+The forced freeze change (Aladfar-XENG specification, Forced freeze
+revision) was worked through against the interface, specification and RTL
+of the released design before its patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The engine moves NEXT to t+1 about 26 us into dump t+1, but the
+       rings hold dump t+1 whole only at the t+2 boundary. A FREEZE 500 us
+       into dump t+1 that recorded NEXT named a dump whose slot still held
+       dump t-29 with its valid bits set.
+     - serious
+     - The forced record takes the oldest of the four slices' reports of
+       the newest dump written whole, once the reports have settled after
+       the freeze. TINFO bit 18 marks a freeze before every sub-band has
+       written a frame, with TDUMP at 0.
+     - Test ``freeze``: a FREEZE in mid-dump, then word 16 of slot TDUMP
+       mod 30 in every slice and sub-band carries TDUMP; a FREEZE just
+       after reset reads bit 18.
+   * - F2
+     - A FREEZE taken at edge E1 sets the freeze at E2 and ``trig_out``
+       at E4. The check that every rise of ``trig_out`` follows a crossing
+       three edges earlier fails, and folding the request into the
+       crossing breaks the check on the partial-sum read.
+     - moderate
+     - ``pin_from_crossing`` checks that a crossing raises the pin three
+       edges later, and ``pin_from_request`` that every rise follows a
+       crossing or a FREEZE write three edges earlier. The failing run
+       expects the pin a cycle early.
+     - ``make freeze-assertions`` (runs ``trigger``, ``freeze`` and
+       ``freezereset``) and ``make freeze-assertions-fail``.
+   * - F3
+     - A crossing at dump 100, REARM, FREEZE, REARM: had re-arm cleared
+       bit 17, TINFO would read as a crossing of width 0 at a dump where
+       nothing crossed.
+     - moderate
+     - REARM clears only bit 16. Bits 17 and 18 stay with the other
+       record fields.
+     - Test ``freeze``: that sequence, each step against the model.
+   * - F4
+     - With the write taken one cycle before ``rst_n`` acts, the released
+       port acknowledged it while the trigger was in reset, so ``reg_ack``
+       rose with ``trig_out`` at 0 and the write was not repeated. A
+       ``reg_rst_n`` after a performed FREEZE dropped the acknowledge
+       while the rings stayed frozen.
+     - moderate
+     - The core acknowledges a FREEZE only once the record is written, and
+       the interface states both outcomes cycle by cycle: a core reset
+       undoes a FREEZE that was acknowledged and repeats one that was
+       not; a register port reset leaves a performed FREEZE in place.
+     - Test ``freezereset``: each reset at its minimum length over every
+       ``reg_clk`` cycle of a FREEZE transfer, STATUS bit 0 and
+       ``trig_out`` against the model, and a FREEZE in the first cycle
+       after each reset.
+   * - F5
+     - On the released revisions 0x000A is unlisted, so a FREEZE there is
+       acknowledged and ignored, and software cannot tell the parts apart.
+     - moderate
+     - ID at 0x000B reads 1 in the forced freeze revision and 0 in the
+       others. The speed grade stays as released.
+     - Test ``registers`` on the patched copy reads ID; the released
+       testbench still reads 0 at 0x000A and 0x000B.
+   * - F6
+     - Minor points: a new flop on the ``reg_clk`` chain would mix clocks
+       in a chain; moves must be measured against the base layout; the
+       [frozen] table must use the command's kinds; the locked testbench
+       writes 0x000A as an ignored address.
+     - minor
+     - New flops join the chain of a ``clk`` flop beside them. Moves are
+       held to the base layout. The table keeps ports, pins, pin order,
+       outline, placement and clock tree, with the round's added, removed
+       and moved cells under ``except``. The patched testbench alone drops
+       0x000A and 0x000B from its unlisted addresses.
+     - The round's log and ``make scan-shift-freeze``; ``make
+       checks-eco``; ``make check-frozen-except``; ``signoff lock``.

@@ -8,8 +8,8 @@ in Aladfar-XENG specification.
 Revisions
 ---------
 
-The block comes in three revisions with the same netlist, ports, pins,
-outline, macro placement and clock tree:
+The block comes in four revisions with the same ports, pins, outline and
+macro placement. The first three have the same netlist and clock tree:
 
 ============  ===========  ==================================================
 revision      ``clk``      layout
@@ -22,7 +22,30 @@ speed grade   690 ps       the ECO layout after the speed grade's rounds
                            (``eco690``): one round in the slice, which
                            resizes cells and adds hold buffers, and two at
                            the top, which resize and move cells
+forced        709 ps       the ECO layout of the top with the FREEZE patch
+freeze                     (``freeze709``), on the ECO revision's slice
 ============  ===========  ==================================================
+
+The forced freeze revision adds the FREEZE and ID registers and two bits of
+TINFO (Aladfar-XENG interface, Register map), and is the only revision with
+them:
+
+- Software reads ID (0x000B) first. It reads 1 on the forced freeze
+  revision and 0 on the others, where a write to FREEZE (0x000A) is
+  acknowledged and ignored.
+- A board that sees ``trig_out`` rise on one chip writes FREEZE on the
+  others. ``trig_out`` of a chip is 1 before its ``reg_ack`` rises, so the
+  board can take the acknowledge as the sign that the chip is frozen.
+- The forced record (TINFO bit 17) names the newest dump that all four
+  rings hold whole, or sets bit 18 when some sub-band has written no frame
+  since reset.
+
+Its top has 11 more flops, on ``clk`` scan chains 16 to 18, which are 0, 4
+and 7 flops longer than in the other revisions. Its netlist differs from
+theirs in the patched logic alone, and its views must not be mixed with
+another revision's. The released layouts have no spare cells, so this and
+any later functional change is all-layer: new cells go into free sites, and
+every mask of the top changes.
 
 Each revision's views replace the base revision's one for one. Its timing
 views are written at its own clock, and its sign-off configurations
@@ -38,7 +61,9 @@ Views
 -----
 
 ``make handoff`` gathers each revision's views into ``build/handoff/base/``,
-``build/handoff/eco709/`` and ``build/handoff/eco690/``, after building whatever is not current
+``build/handoff/eco709/``, ``build/handoff/eco690/`` and
+``build/handoff/freeze709/`` (the top alone, beside the ECO revision's
+slice), after building whatever is not current
 through the same rules as ``make signoff``. Every file is a copy, so a
 folder stands alone, and its ``MANIFEST.tsv`` lists each file with its size
 and SHA-256. Each level has a folder of its own (``xeng_top/``,

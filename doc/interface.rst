@@ -7,6 +7,12 @@ outcome wherever two requests can meet on one address or resource. The
 testbench and the reference model are written from it. Function inside the
 core is in the specification (Aladfar-XENG specification).
 
+The block ships in four revisions (Aladfar-XENG integration notes,
+Revisions). The base revision, the ECO revision and the speed grade have
+the same ports and register map. The forced freeze revision adds the
+FREEZE and ID registers and two bits of the trigger record, and is the
+same in everything else.
+
 All times are in cycles of the clock that the signal belongs to. "Cycle n"
 means the rising edge n of that clock. A valid/ready transfer happens at an
 edge where both are 1.
@@ -17,7 +23,8 @@ Clocks and resets
 =============  =========  ========================================================
 port           direction  description
 =============  =========  ========================================================
-``clk``        in         core clock, 735 ps (base) or 709 ps (ECO revision)
+``clk``        in         core clock, 735 ps (base), 709 ps (ECO and forced
+                          freeze revisions) or 690 ps (speed grade)
 ``rst_n``      in         core reset, active low, asynchronous to ``clk``
 ``reg_clk``    in         register port clock, 10 ns, asynchronous to ``clk``
 ``reg_rst_n``  in         register port reset, active low, asynchronous to ``reg_clk``
@@ -178,6 +185,25 @@ crossing dispersion-measure trial, in the same cycle as the freeze reaches
 the rings of all four slices. It stays 1 until a re-arm. While frozen, ring
 writes stop and further crossings have no effect.
 
+In the forced freeze revision a write to FREEZE freezes the rings through
+the same path, whether or not CONTROL bit 0 enables the trigger. Let W be
+the ``clk`` edge at which the core takes the write. The freeze is set at
+W+1, ``trig_out`` rises and the freeze reaches the rings at W+3, and the
+core raises its acknowledge at W+9, so ``reg_ack`` rises at the pin only
+after the rings are frozen and ``trig_out`` is 1. A FREEZE while the rings
+are frozen changes nothing, the record included.
+
+A forced freeze of rings that are not frozen writes the record at W+9:
+TINFO bit 16 (valid) and bit 17 (forced) are 1, the trial and width of
+TINFO and TSUM read 0, and TDUMP holds the newest dump that all four rings
+hold whole once the freeze has reached them. That is the oldest of the 16
+dumps that the sub-bands of the four slices last wrote whole to their rings
+up to W+3 (each slice reports the oldest of its four on
+``status_ring_dump``). Every sub-band of every slice then holds that dump's
+frame whole in slot TDUMP mod 30, with TDUMP in its header word. If some
+sub-band has not written a whole frame since ``rst_n``, TINFO bit 18 (no
+dump) is 1 and TDUMP reads 0. A crossing's record has bits 17 and 18 at 0.
+
 Register port
 -------------
 
@@ -191,7 +217,9 @@ start once ``reg_ack`` is 0. ``reg_rdata`` is valid while ``reg_ack`` is 1.
 Both ``reg_req`` and the acknowledge pass two-stage synchronizers, so
 ``reg_ack`` rises 4 to 6 ``reg_clk`` cycles after ``reg_req``, depending on
 the phase of the clocks and on the address (a ring read takes a cycle
-more). The testbench allows 16.
+more). A FREEZE write takes up to one cycle more, since the core
+acknowledges it 8 ``clk`` cycles later than other writes. The testbench
+allows 16.
 
 Register map
 ~~~~~~~~~~~~
@@ -211,10 +239,14 @@ address         access  field                                       reset
 0x0004 PSHIFT   RW      bits 4:0 band power shift                   0
 0x0005 TDUMP    RO      bits 15:0 dump number of the crossing       0
 0x0006 TINFO    RO      bits 6:0 trial, bits 11:8 boxcar width      0
-                        (1-8), bit 16 record valid
+                        (1-8), bit 16 record valid; forced freeze
+                        revision: bit 17 forced, bit 18 no dump
 0x0007 TSUM     RO      bits 18:0 boxcar sum that crossed           0
 0x0008 DUMPS    RO      bits 15:0 dumps evaluated since reset       0
 0x0009 NEXT     RO      bits 15:0 next dump to evaluate             0
+0x000A FREEZE   WO      forced freeze revision: any write freezes   --
+                        the rings (see Trigger); reads 0
+0x000B ID       RO      revision: 1 in the forced freeze revision   --
 0x0010-0x0017   RW      THRESHOLD[w-1], bits 19:0, for boxcar       0xFFFFF
                         width w
 0x0100-0x01FF   RW      COEFF[b], bits 7:0, for band b =            0
@@ -222,8 +254,11 @@ address         access  field                                       reset
 0x8000-0xFFFF   RO      ring read, see below                        --
 ==============  ======  ==========================================  ===========
 
-Overrun, late and framing are sticky and are cleared by ``rst_n``. The
-record fields hold the first crossing since reset or re-arm.
+In the base revision, the ECO revision and the speed grade, 0x000A and
+0x000B are unlisted addresses: they read 0 and ignore writes, so ID reads
+0 there. Overrun, late and framing are sticky and are cleared by ``rst_n``.
+The record fields hold the first crossing or forced freeze since reset or
+re-arm.
 
 Ring read
 ~~~~~~~~~
@@ -283,6 +318,51 @@ re-arm                                 In one cycle the freeze and
                                        the valid bits alone. A frame whose
                                        last word is written in the re-arm
                                        cycle keeps its valid bit.
+FREEZE while frozen                    No effect. The write is acknowledged
+                                       as any FREEZE, and the record keeps
+                                       what it holds.
+crossing and FREEZE at the freeze      Both reach the freeze logic at W+1:
+logic in the same cycle                the rings freeze once and the record
+                                       is the crossing's, with bit 17 at 0.
+                                       Whichever reaches it first freezes,
+                                       and the later one has no effect.
+FREEZE during a ring write             As for a crossing: the frame being
+                                       written is abandoned.
+FREEZE while the trigger is disabled   Freezes as when enabled.
+re-arm after a forced freeze           As after a crossing. Bits 17 and 18
+                                       stay with the trial, width, TDUMP and
+                                       TSUM, and only bit 16 falls. A re-arm
+                                       cannot meet a FREEZE in the core,
+                                       since each is a register access and
+                                       the port serves one at a time.
+FREEZE and ``rst_n``                   Let T be the first edge at which the
+                                       core's registers take the reset, 3 to
+                                       4 cycles after ``rst_n`` falls at the
+                                       pin. T <= W+1: the freeze is not set.
+                                       W+2 <= T <= W+3: it is set and
+                                       cleared, and ``trig_out`` stays 0.
+                                       W+4 <= T <= W+8: ``trig_out`` is 1
+                                       from W+3 until T. In these cases the
+                                       core does not acknowledge, takes the
+                                       FREEZE again once it is out of reset
+                                       and performs it then, with bit 18 at 1
+                                       since the reset emptied the rings.
+                                       T >= W+9: the core acknowledges at
+                                       W+9 and the reset undoes the FREEZE at
+                                       T: the freeze, ``trig_out`` and the
+                                       record are cleared (at T = W+9 the
+                                       record is not written), and the rings
+                                       run on after the reset.
+FREEZE and ``reg_rst_n``               Let C be the first edge at which the
+                                       configuration registers take the
+                                       reset, 3 to 4 cycles after
+                                       ``reg_rst_n`` falls at the pin. W < C:
+                                       the FREEZE is performed and its record
+                                       written, but the request is dropped
+                                       and ``reg_ack`` stays 0, so the master
+                                       writes FREEZE again after the reset,
+                                       which changes nothing. W >= C: the
+                                       write is not taken.
 write of THRESHOLD or COEFF during     The new value is used by every compare
 an evaluation or scatter               or delay computed after the write's
                                        cycle. Which part of a dump in

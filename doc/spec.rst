@@ -457,3 +457,90 @@ it by a goal on the period, run the workload at 690 ps and feed the top's
 drop check at the bump sites. ``make signoff`` builds and signs off all
 three revisions and runs each revision's own checks, and ``make handoff``
 writes ``build/handoff/eco690``.
+
+Forced freeze revision
+----------------------
+
+A board that sees ``trig_out`` rise on one chip must hold the rings of the
+other chips over the same dumps. The forced freeze revision adds a FREEZE
+register that freezes the four rings at once through the ``freeze`` path of
+a crossing, and an ID register that tells it from the released revisions.
+What software and the board see is in Aladfar-XENG interface (Trigger,
+Register map, Outcomes where requests meet). It is the ECO revision's top
+at 709 ps with a functional patch, on the ECO revision's slice, whose
+``freeze`` input already exists. The speed grade stays as released.
+
+Function
+~~~~~~~~
+
+- A FREEZE write that the core takes at edge W raises the request at W.
+  The freeze logic sets the freeze at W+1, unless the rings are frozen or a
+  crossing reaches it in the same cycle, in which case the crossing freezes
+  and records as before.
+- The freeze reaches the rings and ``trig_out`` at W+3, as for a crossing.
+  The last ring write can fall at W+3, each slice's report of the newest
+  dump that all its sub-bands have written whole (``status_ring_dump``,
+  ``status_ring_valid``) is in the top's link registers at W+6, and the
+  record is written at W+9 from the oldest of the four reports. The reports
+  do not change from W+6 on, because the rings are frozen.
+- The link registers of the four slices lie up to 370 um apart, so the
+  compare of the four reports is timed over those three cycles
+  (``xeng_top_freeze.sdc``), and the assertion ``reports_steady`` checks
+  in every run that the reports are steady in the three cycles before each
+  capture.
+- The access sequence counts eight cycles after a FREEZE write before it is
+  done, so the core's acknowledge rises at W+9 with the record.
+- The crossing's latency assertion (``pin_from_crossing``) holds for
+  crossings alone, and ``pin_from_request`` checks that every rise of
+  ``trig_out`` follows a crossing or a FREEZE write three edges earlier.
+- ID is read through the access data register's bit 0, so that no other
+  register's next state changes for it.
+
+Patch and layout round
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, model and testbench changes are patches in ``eco/freeze`` that
+``make`` applies, without fuzz, to a copy under ``build/freeze``. The
+released RTL and testbench stay as they are, so ``make`` still builds every
+released revision. The patched copy is synthesized with the released
+settings at 709 ps.
+
+The round (``freeze709``) is a script on the ECO revision's routed top
+(``make freeze-revision``). No tool computes a functional patch, so the
+round copies it:
+
+- The registers whose next state the patch changes are listed by RTL name
+  in ``eco/freeze/points.txt`` (52 of them), and the patched netlist names
+  the 11 that it adds. The cone of each, back to registers, ports and
+  boxes, is copied from the patched netlist into the routed database. Each
+  changed register keeps its clock gate. The four gates of the trigger
+  record, whose registers are all changed, take the patched enable.
+- Added flops are scan flops of the same drive. Each takes the clock net
+  and the scan chain of the nearest released flop on the same clock and
+  gate, which is a leaf of the tree and a ``clk`` chain. An added flop
+  behind a gate that the released netlist lacks takes the gate's enable
+  into its data instead.
+- Gates left without a load are removed.
+- The new cells start at the mean place of their neighbours and are moved
+  there again over 30 passes, so that a cone gathers between its sources
+  and its register, and are then legalized into free sites with every
+  released cell locked.
+- A released net whose new loads lie more than 15 um from its driver hands
+  them to a buffer beside the driver, since its extracted wire would hide
+  them from the repair.
+- Slew and load are repaired on the new nets alone, and setup and hold on
+  failing paths alone, with sizing, threshold swaps and buffers.
+- The nets of new, changed and rewired cells are routed again, and the
+  router is called again while it leaves violations.
+
+Moves are held to 10 um from the base layout, and the round's instances
+are summed with the ECO revision's two rounds against the 3% share (``make
+checks-eco``). The round writes the list of its added, removed and moved
+cells, which is the sign-off configuration's ``except`` list
+(``make frozen-except``, checked by ``make check-frozen-except``).
+
+The sign-off configuration ``xeng_top-freeze709`` includes the locked top
+limits, holds ``clk`` at 709 ps by a goal on the period, reads the patched
+copy's design description and testbench, compares with the patched
+synthesis, reads the ECO revision's slice, and freezes ports, pins, pin
+order, outline, placement and clock tree against the ECO revision's top.

@@ -1,0 +1,130 @@
+Forced freeze round (freeze709)
+===============================
+
+The forced freeze revision is the ECO revision's routed top (``eco709``)
+with the FREEZE patch, as a functional ECO (``make freeze-revision``). The
+trials below ran on the build of the ECO revision whose DEFs carry release
+1.1's SHA-256, with every released stage held as it was.
+
+The patch
+---------
+
+Synthesis of the patched copy gave 6,468 registers against the released
+6,457: 11 added (``force_request``, ``freeze_wait[3:0]``,
+``force_count[3:0]``, ``record_forced``, ``record_no_dump``). Its netlist is
+not the released one with a few gates changed: cells, sizes and clock gate
+numbers differ throughout, so the round compares nothing structurally. The
+52 registers whose next state the patch changes are listed by RTL name
+(``eco/freeze/points.txt``):
+
+==============================================  ======  ===================================
+registers                                       count   change
+==============================================  ======  ===================================
+``u_config.access_done``                        1       a FREEZE write is done 8 cycles late
+``u_config.access_rdata[0]``                    1       ID reads 1
+``u_config.read_short[17]``, ``[18]``           2       TINFO bits 17 and 18
+``u_trigger.frozen``                            1       set by a FREEZE write
+``u_trigger.record_valid``                      1       set by the forced record
+``u_trigger.record_dump``, ``_trial``,          46      the forced record, behind the four
+``_width``, ``_sum``                                    clock gates 469 to 472
+==============================================  ======  ===================================
+
+The cones of these 52 and of the 11 added registers, back to registers,
+ports and boxes, came to 447 cells (144 of them inverters after flop
+outputs, which a copy cannot share with the released logic). The four
+record gates take the patched enable. ``freeze_wait`` and ``force_count``
+sit behind gates that the released netlist lacks, so each takes the
+enable into its data.
+
+Trials
+------
+
+Each trial ran the whole round to routing and extraction. Timing is
+OpenROAD's extraction of the round's layout at 709 ps, which sign-off
+reads.
+
+=============  ===============================================  =========  ===========  ======  =======
+run            change                                           setup ps   hold FF ps   DRC     touched
+=============  ===============================================  =========  ===========  ======  =======
+freeze-dev-1   cones placed at their neighbours' mean place,    --         --           --      --
+               then repair on every path
+freeze-dev-2   extracted wires read again after placement;      -2,991     --           198     730
+               repair on failing paths alone
+freeze-dev-3   new cells gathered over 30 passes                -2,296     --           250     670
+freeze-dev-4   two register stages for the ring reports         -677       -42.0        1       681
+freeze-dev-5   far new loads on a buffer beside the driver;     -438       -4.6         0       807
+               clocks from the nearest flop of the top
+freeze-dev-6   one combinational compare, timed over three      -36.1      +9.4         0       777
+               cycles (assertion ``reports_steady``)
+freeze-dev-7   released nets held during the slew repair        +6.4       +9.4         0       769
+=============  ===============================================  =========  ===========  ======  =======
+
+- freeze-dev-1: placement dropped the extracted wires, so the repair saw 96
+  failing endpoints on estimates and resized 14,533 instances. The run was
+  stopped.
+- freeze-dev-2, -3: every miss was the compare of the four slices' ring
+  reports into ``rings_dump``. The link registers lie up to 370 um apart
+  (slice 0 and 1 at y = 440 um, slice 2 at y = 78 um, slice 3 at x = 325
+  um), and the legalizer moved 98 to 172 new cells 70 to 78 um from their
+  places for want of free sites.
+- freeze-dev-4: with a register after each pair of slices and one after
+  the pair, the worst path left ``ring_dump_link[63]`` (slice 3) with 78 fF
+  on its extracted net and no buffer (1,288 ps of slew). The wire to the
+  pair compare ran around a slice, about 460 um.
+- freeze-dev-5: the buffers beside the drivers (150 nets) mended the slew.
+  The pair compare still missed by 438 ps on that wire, and the rings stage
+  by 200 ps.
+- freeze-dev-6: the ring reports cannot change in the three cycles before
+  the forced capture, because the rings are frozen from W+3 and the reports
+  reach the links by W+6. The compare is therefore one combinational cone
+  from the links to the record, timed over three cycles
+  (``flow/constraints/xeng_top_freeze.sdc``), and the trigger asserts in
+  every run that the reports are steady before each capture. The 11
+  registers of the two stages went. The misses left were eight stream links
+  (``gen_stream[0,1,3].u_vis_link``), where the slew repair, which reads
+  every net from the placement, had put a drive 2 buffer on released
+  channel nets.
+- freeze-dev-7: the released nets are held while the slew repair runs, so
+  it buffers only the new nets. The round met 709 ps.
+
+The round
+---------
+
+Run ``freeze-dev-7`` (``build/xeng_top/freeze709.log``)::
+
+    eco: patch adds 458 cells (11 flops) and drives 67 pins anew
+    eco: 65 dead gates removed
+    eco: 122 nets hand their far new loads to a buffer beside the driver
+    eco: 769 instances touched (703 added, 1 resized, 0 moved, 65 removed), 1.71% of 45028, farthest move 0.00 um
+    routing: 0 violations after detailed routing
+    timing freeze709 709 ps: WNS 0.0 ps, TNS 0.0 ps, worst slack 6.4 ps
+    timing freeze709 hold FF: worst slack 9.4 ps
+
+The 703 added cells are the 447 copied cells, 11 flops, 122 tap buffers
+and 123 buffers of the slew repair. The 11 flops joined scan chains 17 and
+18 (4 and 7 flops), each ahead of a flop on the same clock whose clock net
+it shares. Summed with the ECO revision's two rounds (160), the top's
+rounds touch 929 of 45,028 instances (2.06%).
+
+=====================================  =========  ===========
+figure                                 eco709     freeze709
+=====================================  =========  ===========
+setup at 709 ps, flow (SS)             +16.0 ps   +6.4 ps
+hold at FF, flow                       +9.3 ps    +9.4 ps
+flat setup at 709 ps, SS               +11.5 ps   +2.0 ps
+flat hold, FF                          +6.0 ps    +6.0 ps
+router violations                      0          0
+static drop, flow (VDD / VSS)          --         1.26% / 1.74%
+=====================================  =========  ===========
+
+Checks of the round, on ``freeze-dev-7``:
+
+- ``make equiv-freeze``: the round's netlist is equivalent to the patched
+  RTL.
+- ``make scan-shift-freeze``: ``SCAN PASS: 20 chains, 65908 flops``, with
+  the chains traced on the round's layout (2,128, 2,131, 2,134 and 75
+  flops at the top).
+- ``make freeze-xcheck freeze-xcheck-netlist``: no unknown control output
+  after reset, on the patched RTL and on the round's netlist with the ECO
+  revision's slice.
+- ``make flat-timing-freeze``: every flat check passes in both modes.
