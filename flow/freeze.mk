@@ -78,10 +78,13 @@ $(FREEZE_SYNTH): $(FREEZE_DIR)/xeng_top/synth.inputs
 
 freeze-synth: $(FREEZE_SYNTH)
 
-# LAYOUT ROUND
-# The round (FREEZE_STAGE) patches the ECO revision's routed top: the cones of the registers that the patch
-# changes or adds are copied from the patched netlist, and the gates left without a load are removed.
+# LAYOUT ROUNDS
+# The first round (FREEZE_FIRST) patches the ECO revision's routed top: the cones of the registers that the
+# patch changes or adds are copied from the patched netlist, and the gates left without a load are
+# removed. The second (FREEZE_STAGE) repairs the first round's routed layout on its extraction, as the
+# timing rounds do, with the revision's constraints.
 FREEZE_STAGE ?= freeze709
+FREEZE_FIRST = $(FREEZE_STAGE)_1
 FREEZE_PATCH = $(FREEZE_DIR)/patch.txt
 FREEZE_SDC = flow/constraints/xeng_top_freeze.sdc
 FREEZE_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
@@ -93,11 +96,14 @@ $(FREEZE_PATCH): $(FREEZE_SYNTH) build/xeng_top/synth.v eco/freeze/points.txt fl
 		--liberty $(FREEZE_LIBERTY) --points eco/freeze/points.txt --out $@ > $(FREEZE_DIR)/patch.log
 	@head -1 $(FREEZE_DIR)/patch.log
 
-$(TOP_DIR)/$(FREEZE_STAGE).odb: $(TOP_DIR)/$(ECO_STAGE).odb $(TOP_DIR)/$(ECO_STAGE).spef $(FREEZE_PATCH) $(FREEZE_SDC) \
+$(TOP_DIR)/$(FREEZE_FIRST).odb: $(TOP_DIR)/$(ECO_STAGE).odb $(TOP_DIR)/$(ECO_STAGE).spef $(FREEZE_PATCH) $(FREEZE_SDC) \
   $(LAYOUT_DIR)/freeze.tcl $(top_eco_inputs)
-	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(call eco_env,$(FREEZE_STAGE),$(ECO_STAGE)) FREEZE_PATCH=$(FREEZE_PATCH) FREEZE_SDC=$(FREEZE_SDC),$(LAYOUT_DIR)/freeze.tcl,$(TOP_DIR)/$(FREEZE_STAGE).log)
+	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(call eco_env,$(FREEZE_FIRST),$(ECO_STAGE)) FREEZE_PATCH=$(FREEZE_PATCH) FREEZE_SDC=$(FREEZE_SDC),$(LAYOUT_DIR)/freeze.tcl,$(TOP_DIR)/$(FREEZE_FIRST).log)
 
-$(foreach file,def v spef,$(eval $(TOP_DIR)/$(FREEZE_STAGE).$(file): $(TOP_DIR)/$(FREEZE_STAGE).odb ;))
+$(TOP_DIR)/$(FREEZE_STAGE).odb: $(TOP_DIR)/$(FREEZE_FIRST).odb $(TOP_DIR)/$(FREEZE_FIRST).spef $(FREEZE_SDC) $(top_eco_inputs)
+	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(call eco_env,$(FREEZE_STAGE),$(FREEZE_FIRST)) EXTRA_SDC=$(FREEZE_SDC),$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(FREEZE_STAGE).log)
+
+$(foreach stage,$(FREEZE_FIRST) $(FREEZE_STAGE),$(foreach file,def v spef,$(eval $(TOP_DIR)/$(stage).$(file): $(TOP_DIR)/$(stage).odb ;)))
 $(eval $(call top_gds,$(FREEZE_STAGE),$(ECO_STAGE),$(SLICE_ECO_VIEWS),gds_$(FREEZE_STAGE).log))
 
 .PHONY: freeze-revision
@@ -108,22 +114,24 @@ freeze-revision: $(TOP_DIR)/$(FREEZE_STAGE).gds
 # 10 um from the base revision's. The frozen check's exceptions in the sign-off configuration must be the
 # round's own list of added, removed and moved cells.
 FREEZE_CONFIG = $(SIGNOFF_DIR)/xeng_top-$(FREEZE_STAGE).toml
-FREEZE_CELLS = $(TOP_DIR)/reports/$(FREEZE_STAGE)_cells.txt
 
 .PHONY: check-eco-rounds-freeze frozen-except check-frozen-except check-fail-frozen-except
 
 check-eco-rounds-freeze: $(TOP_DIR)/$(FREEZE_STAGE).odb check-frozen-except
-	$(eco_rounds) --level xeng_top-$(FREEZE_STAGE) $(foreach round,$(ECO_ROUNDS_xeng_top) $(FREEZE_STAGE),$(TOP_DIR)/$(round).log)
+	$(eco_rounds) --level xeng_top-$(FREEZE_STAGE) $(foreach round,$(ECO_ROUNDS_xeng_top) $(FREEZE_FIRST) $(FREEZE_STAGE),$(TOP_DIR)/$(round).log)
 	$(eco_moves) --level xeng_top-$(FREEZE_STAGE) $(TOP_DIR)/final.def $(TOP_DIR)/$(FREEZE_STAGE).def
 
-frozen-except: $(TOP_DIR)/$(FREEZE_STAGE).odb
-	$(PYTHON) flow/freeze/frozen_except.py $(FREEZE_CELLS) $(FREEZE_CONFIG)
+frozen_except = $(PYTHON) flow/freeze/frozen_except.py
 
-check-frozen-except: $(TOP_DIR)/$(FREEZE_STAGE).odb
-	$(PYTHON) flow/freeze/frozen_except.py --check $(FREEZE_CELLS) $(FREEZE_CONFIG)
+frozen-except: $(TOP_DIR)/$(ECO_STAGE).def $(TOP_DIR)/$(FREEZE_STAGE).def
+	$(frozen_except) $^ $(FREEZE_CONFIG)
 
+check-frozen-except: $(TOP_DIR)/$(ECO_STAGE).def $(TOP_DIR)/$(FREEZE_STAGE).def
+	$(frozen_except) --check $^ $(FREEZE_CONFIG)
+
+# The ECO revision's test layout against a copy with one more flop must fail.
 check-fail-frozen-except:
-	$(call expect_failure,$(PYTHON) flow/freeze/frozen_except.py --check tests/cases/freeze_cells_extra.txt $(FREEZE_CONFIG),fail_frozen_except)
+	$(call expect_failure,$(frozen_except) --check tests/cases/eco_moves_base.def tests/cases/freeze_flop_added.def $(FREEZE_CONFIG),fail_frozen_except)
 
 # EQUIVALENCE OF THE ROUND
 # The round's netlist against the patched RTL, with the hints of the patched synthesis.

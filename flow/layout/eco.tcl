@@ -3,7 +3,15 @@ source [file dirname [info script]]/parasitics.tcl
 set ::clock_tree_built 1
 # A round starts from the routed database ECO_FROM (default: final), and a later round from the one before.
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
+# A revision's own constraints (EXTRA_SDC) come on top of the level's, each time those are read.
+proc read_extra_constraints {} {
+  foreach sdc [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : {}}] {
+    read_sdc $sdc
+  }
+}
+
 read_stage $eco_from
+read_extra_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build_dir/reports
@@ -20,6 +28,7 @@ foreach corner $corners {
   }
 }
 refresh_port_budgets
+read_extra_constraints
 
 # ROUND
 # The base revision's round writes eco.odb at 735 ps from the routed database, the ECO revision's rounds
@@ -150,6 +159,7 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/$eco_stage.spef
 }
 refresh_port_budgets
+read_extra_constraints
 
 # REPORTS
 report_route_violations $reports/${eco_stage}_drc.rpt

@@ -60,6 +60,16 @@ foreach inst [$block getInsts] {
 }
 
 # PATCH
+# Instances by their RTL name, or with the brackets escaped as the layout holds them.
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 # The incremental global route follows every change from here on.
 global_route -start_incremental
 
@@ -77,7 +87,7 @@ proc patch_net {kind args} {
       return $net
     }
     register {
-      set inst [$block findInst [lindex $args 0]]
+      set inst [find_inst [lindex $args 0]]
       if {$inst eq "NULL"} {
         error "patch: no register [lindex $args 0]"
       }
@@ -116,10 +126,13 @@ while {[gets $patch line] >= 0} {
   set rest [lrange $fields 1 end]
   switch [lindex $fields 0] {
     flop {
+      # A flop keeps its RTL name, with the brackets escaped as the released flops' are, so that the
+      # layout's netlist and its DEF name it alike.
       lassign $rest name master clock_kind clock_source siblings
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      [$inst findITerm QN] connect [odb::dbNet_create $block ${name}_q]
-      dict set new_nets ${name}_q 1
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
+      set output_net freeze_q[regsub -all {[^A-Za-z0-9_]} $name _]
+      [$inst findITerm QN] connect [odb::dbNet_create $block $output_net]
+      dict set new_nets $output_net 1
       lappend added_cells $inst
       lappend added_flops [list $inst [split $siblings ,]]
     }
@@ -137,7 +150,7 @@ while {[gets $patch line] >= 0} {
     }
     drive {
       lassign $rest name pin
-      set iterm [[$block findInst $name] findITerm $pin]
+      set iterm [[find_inst $name] findITerm $pin]
       $iterm disconnect
       $iterm connect [patch_net {*}[lrange $rest 2 end]]
       lappend rewired $name
@@ -258,7 +271,7 @@ foreach entry $added_flops {
   set nearest {}
   set best 1e30
   foreach name $siblings {
-    set sibling [$block findInst $name]
+    set sibling [find_inst $name]
     if {$sibling eq "NULL"} {
       error "patch: no sibling $name"
     }
@@ -405,7 +418,7 @@ foreach inst $locked {
 # ROUTING
 # Nets of new, changed and rewired cells lose their wires and are routed again.
 set touched_nets {}
-foreach inst [concat $changed [lmap name $rewired {$block findInst $name}]] {
+foreach inst [concat $changed [lmap name $rewired {find_inst $name}]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -415,7 +428,7 @@ foreach inst [concat $changed [lmap name $rewired {$block findInst $name}]] {
 }
 foreach entry $added_flops {
   foreach name [lindex $entry 1] {
-    set net [[[$block findInst $name] findITerm SI] getNet]
+    set net [[[find_inst $name] findITerm SI] getNet]
     dict set touched_nets [$net getName] $net
   }
 }

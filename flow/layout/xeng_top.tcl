@@ -130,8 +130,11 @@ set eco690_1_area_price 20
 set eco690_setup_margin 15
 set eco690_hold_margin 0
 set eco690_area_price 20
-# The forced freeze round (freeze709) patches the 709 ps layout and repairs only what the patch leaves
-# short, to a small margin, so that it touches few cells beyond its own.
+# The forced freeze revision takes two rounds. The first (freeze709_1) patches the 709 ps layout and
+# repairs only what the patch leaves short, to a small margin, so that it touches few cells beyond its
+# own. The second repairs what the first round's extracted layout still misses, as the timing rounds do.
+set freeze709_1_setup_margin 5
+set freeze709_1_hold_margin 0
 set freeze709_setup_margin 5
 set freeze709_hold_margin 0
 set freeze_tap_distance 15              ;# um from a released driver to a new load
