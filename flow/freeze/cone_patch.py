@@ -186,14 +186,14 @@ for name in changed_registers:
 
 # PATCH
 # Each changed cone is copied from the patched netlist back to registers, boxes and ports. A copied cell
-# and its output net take the prefix freeze_.
+# takes the prefix freeze_c and its output net freeze_n, since a cell may not share a net's name.
 lines = []
 copied = {}
 tie_count = 0
 
 
-def sanitized(name):
-    return "freeze_" + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
+def sanitized(name, kind):
+    return f"freeze_{kind}" + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
 
 
 def reference(net):
@@ -224,8 +224,8 @@ def reference(net):
         elif master.startswith("TIELO"):
             result = "tie\t0"
         else:
-            copy = sanitized(name)
-            output_net = sanitized(net)
+            copy = sanitized(name, "c")
+            output_net = sanitized(net, "n")
             copied[net] = f"net\t{output_net}"
             inputs = []
             for input_pin, input_net in sorted(pins.items()):
@@ -284,18 +284,18 @@ for name in added_registers:
     data = reference(pins["D"])
     if name in folded:
         enable = reference(new_cells[gate][1]["ENA"])
-        base = sanitized(name)
+        base = sanitized(name, "c")
         lines.append(f"cell\t{base}_hold\tINVx1_ASAP7_75t_R")
         lines.append(f"output\t{base}_hold\tY\t{base}_q")
         lines.append(f"input\t{base}_hold\tA\tregister\t{name}")
         lines.append(f"cell\t{base}_idle\tINVx1_ASAP7_75t_R")
-        lines.append(f"output\t{base}_idle\tY\t{base}_idle")
+        lines.append(f"output\t{base}_idle\tY\t{base}_idle_n")
         lines.append(f"input\t{base}_idle\tA\t{enable}")
         lines.append(f"cell\t{base}_load\tAO22x1_ASAP7_75t_R")
         lines.append(f"output\t{base}_load\tY\t{base}_d")
         lines.append(f"input\t{base}_load\tA1\t{enable}")
         lines.append(f"input\t{base}_load\tA2\t{data}")
-        lines.append(f"input\t{base}_load\tB1\tnet\t{base}_idle")
+        lines.append(f"input\t{base}_load\tB1\tnet\t{base}_idle_n")
         lines.append(f"input\t{base}_load\tB2\tnet\t{base}_q")
         data = f"net\t{base}_d"
     lines.append(f"drive\t{name}\tD\t{data}")
