@@ -505,9 +505,9 @@ released RTL and testbench stay as they are, so ``make`` still builds every
 released revision. The patched copy is synthesized with the released
 settings at 709 ps.
 
-The round (``freeze709``) is a script on the ECO revision's routed top
-(``make freeze-revision``). No tool computes a functional patch, so the
-round copies it:
+The revision takes two rounds on the ECO revision's routed top (``make
+freeze-revision``). No tool computes a functional patch, so the first round
+(``freeze709_1``) copies it:
 
 - The registers whose next state the patch changes are listed by RTL name
   in ``eco/freeze/points.txt`` (52 of them), and the patched netlist names
@@ -532,11 +532,18 @@ round copies it:
   failing paths alone, with sizing, threshold swaps and buffers.
 - The nets of new, changed and rewired cells are routed again, and the
   router is called again while it leaves violations.
+- New flops carry the released flops' escaped brackets in their names, so
+  that the layout's netlist and its DEF name them alike.
 
-Moves are held to 10 um from the base layout, and the round's instances
+The second round (``freeze709``) is the timing rounds' script on the first
+round's routed layout and extraction, with the revision's constraints, and
+repairs what the rerouted wires left short. Moves are held to 10 um from the base layout, and the round's instances
 are summed with the ECO revision's two rounds against the 3% share (``make
-checks-eco``). The round writes the list of its added, removed and moved
-cells, which is the sign-off configuration's ``except`` list
+checks-eco``). The sign-off configuration's ``except`` list holds the
+cells whose change the frozen check sees, found by comparing the ECO
+revision's DEF with the last round's: every removed and moved cell and the
+added flops, which join the clock tree. An added gate or buffer changes
+neither the start cells' placement nor the clock tree, so it is not listed
 (``make frozen-except``, checked by ``make check-frozen-except``).
 
 The sign-off configuration ``xeng_top-freeze709`` includes the locked top

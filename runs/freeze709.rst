@@ -57,6 +57,8 @@ freeze-dev-5   far new loads on a buffer beside the driver;     -438       -4.6 
 freeze-dev-6   one combinational compare, timed over three      -36.1      +9.4         0       777
                cycles (assertion ``reports_steady``)
 freeze-dev-7   released nets held during the slew repair        +6.4       +9.4         0       769
+freeze-dev-8   new flops named with escaped brackets, a         +10.0      +9.4         0       768
+               second round that repairs the routed layout
 =============  ===============================================  =========  ===========  ======  =======
 
 - freeze-dev-1: placement dropped the extracted wires, so the repair saw 96
@@ -85,42 +87,67 @@ freeze-dev-7   released nets held during the slew repair        +6.4       +9.4 
   every net from the placement, had put a drive 2 buffer on released
   channel nets.
 - freeze-dev-7: the released nets are held while the slew repair runs, so
-  it buffers only the new nets. The round met 709 ps.
+  it buffers only the new nets. The round met 709 ps, but a sign-off run
+  of its layout (``--only`` the layout and timing checks) failed
+  ``parasitics``: 22 nets, all on the eight flops that take their enable
+  into their data, had no parasitics, because those flops were named with
+  plain brackets, which the DEF reads as a bus bit, while the released
+  flops carry escaped ones. It also failed ``frozen``, whose exceptions
+  listed every added cell: an added gate changes neither the placement of
+  the start cells nor the clock tree, and a name that matches no change
+  fails the check.
+- freeze-dev-8: the flops carry escaped brackets, and the exceptions are
+  the removed cells and the added flops. The patch round (``freeze709_1``)
+  then read -0.3 ps on ``u_slice3/ring_rd_addr[9]``, a link to slice path
+  whose wires the router had moved, and a second round (``freeze709``, the
+  timing rounds' script with the revision's constraints) resized one cell.
+  A sign-off run of the first layout with the new exceptions passed
+  ``frozen``.
 
-The round
----------
+The rounds
+----------
 
-Run ``freeze-dev-7`` (``build/xeng_top/freeze709.log``)::
+Run ``freeze-dev-8`` (``build/xeng_top/freeze709_1.log`` and
+``freeze709.log``)::
 
     eco: patch adds 458 cells (11 flops) and drives 67 pins anew
     eco: 65 dead gates removed
-    eco: 122 nets hand their far new loads to a buffer beside the driver
-    eco: 769 instances touched (703 added, 1 resized, 0 moved, 65 removed), 1.71% of 45028, farthest move 0.00 um
+    eco: 120 nets hand their far new loads to a buffer beside the driver
+    eco: 767 instances touched (701 added, 1 resized, 0 moved, 65 removed), 1.70% of 45028, farthest move 0.00 um
+    timing freeze709_1 709 ps: WNS -0.3 ps, TNS -0.3 ps, worst slack -0.3 ps
+    eco: 1 instances touched (0 added, 1 resized, 0 moved, 0 removed), 0.00% of 45664, farthest move 0.00 um
     routing: 0 violations after detailed routing
-    timing freeze709 709 ps: WNS 0.0 ps, TNS 0.0 ps, worst slack 6.4 ps
+    timing freeze709 709 ps: WNS 0.0 ps, TNS 0.0 ps, worst slack 10.0 ps
     timing freeze709 hold FF: worst slack 9.4 ps
 
-The 703 added cells are the 447 copied cells, 11 flops, 122 tap buffers
-and 123 buffers of the slew repair. The 11 flops joined scan chains 17 and
-18 (4 and 7 flops), each ahead of a flop on the same clock whose clock net
-it shares. Summed with the ECO revision's two rounds (160), the top's
-rounds touch 929 of 45,028 instances (2.06%).
+The 701 added cells are the 447 copied cells, 11 flops, 120 buffers beside
+drivers and 123 buffers of the slew repair. The 11 flops joined scan chains
+17 and 18 (4 and 7 flops), each ahead of a flop on the same clock whose
+clock net it shares. ``make checks-eco`` sums the four rounds of the
+revision against the base layout::
+
+    eco rounds xeng_top-freeze709: 4 rounds, 928 touched of 45028 (2.06%, limit 3.0%), farthest move 1.67 um (limit 10.0 um)
+    PASS eco-moves-xeng_top-freeze709: 24 of 45028 cells away from the base layout, farthest 1.67 um (ring_addr_link\[40\]$_DFFE_PP_), at most 10.0 um; 65 removed
+
+The ``eco709`` column is run release-1.1.
 
 =====================================  =========  ===========
 figure                                 eco709     freeze709
 =====================================  =========  ===========
-setup at 709 ps, flow (SS)             +16.0 ps   +6.4 ps
+setup at 709 ps, flow (SS)             +16.0 ps   +10.0 ps
 hold at FF, flow                       +9.3 ps    +9.4 ps
-flat setup at 709 ps, SS               +11.5 ps   +2.0 ps
+flat setup at 709 ps, SS               +11.5 ps   +3.7 ps
 flat hold, FF                          +6.0 ps    +6.0 ps
 router violations                      0          0
-static drop, flow (VDD / VSS)          --         1.26% / 1.74%
+static drop, flow (VDD / VSS)          1.25% /    1.26% / 1.74%
+                                       1.74%
+SLVT share of routed cells             10.5%      10.7%
 =====================================  =========  ===========
 
-Checks of the round, on ``freeze-dev-7``:
+Checks of the rounds, on ``freeze-dev-8``:
 
-- ``make equiv-freeze``: the round's netlist is equivalent to the patched
-  RTL.
+- ``make equiv-freeze``: the last round's netlist is equivalent to the
+  patched RTL.
 - ``make scan-shift-freeze``: ``SCAN PASS: 20 chains, 65908 flops``, with
   the chains traced on the round's layout (2,128, 2,131, 2,134 and 75
   flops at the top).
