@@ -350,3 +350,181 @@ the unmutated design. Only the accumulator memory check moved anything.
   word of a block. While the command stage holds a block's first item, the
   input register holds that item or a later product of the same block, and
   both carry the same dump number.
+
+Forced freeze revision
+----------------------
+
+The forced freeze revision adds the FREEZE and ID registers and bits 17 and
+18 of TINFO (Aladfar-XENG interface, Trigger and Register map). Its bench
+and model are the released ones with a patch applied to a copy, so the
+released bench still checks that 0x000A and 0x000B read 0 on the other
+revisions. In the patched register run FREEZE and ID are listed registers,
+ID is written as a read-only register and must read 1. The ten released
+runs pass on the patched RTL, and two runs are added.
+
+Bench and model
+~~~~~~~~~~~~~~~
+
+- The model takes a FREEZE in the cycle where ``trig_out`` rises for it,
+  which is W+3, when the freeze reaches the rings. The acknowledge comes
+  too late for that, because the record covers the frames written up to
+  W+3. A FREEZE while frozen changes nothing.
+- The model writes a frame into its ring when the block that sends it is
+  taken, long before the core does. It keeps the ring contents that each
+  frame replaced until the frame's last word has left on the visibility
+  stream, and a FREEZE takes back the frames that are still leaving.
+- That is exact while every slice is at most 90 words into a frame, since
+  the ring leads the port by no more than the 32 words of the FIFO, or more
+  than 8 cycles past the last word of one. A FREEZE that meets a slice in
+  between fails the run, and so does one that takes back a frame whose slot
+  held a valid frame.
+- The TDUMP of a forced record is the oldest of the 16 dumps that the
+  sub-bands last wrote whole, compared modulo 2^16. Bit 18 is set while
+  some sub-band has written no frame since the core reset.
+- When ``reg_ack`` rises for a FREEZE, ``trig_out`` must already be 1,
+  unless a core reset came during the write.
+
+The bench cannot see W, T or C, but in simulation they follow from the
+pins. W depends on the request time only through floor(p + K), where p is
+the request time in ``clk`` cycles and K a constant. The reset run first
+measures eight FREEZEs, whose rises of ``trig_out`` at W+3 narrow K to less
+than a quarter of a cycle, and then requests a FREEZE only in a ``reg_clk``
+cycle where that range leaves one W. Every reset pin in the sweeps falls
+on a falling edge of ``clk``, half a cycle before the first rising edge
+that samples it. T and C are then exactly the fourth rising edge after the
+fall, no sweep point lies where the "3 to 4 cycles" of the interface would
+decide, and every point has one outcome.
+
+=======================  ==================================================
+item                     check
+=======================  ==================================================
+TINFO, TSUM              a forced record reads 0x00030000, or 0x00070000
+                         while some sub-band has no whole frame, with TSUM
+                         0 and the model's TDUMP (0 without a whole dump)
+slot TDUMP mod 30        word 16 carries TDUMP in every slice and sub-band
+slot of TDUMP + 1        at least one sub-band has no valid frame of that
+                         dump. A zeroed slot reads as dump 0, so only frames
+                         with their valid bit count.
+``trig_out``             rises once for a FREEZE of running rings and not
+                         for one while frozen. In the reset sweeps it rises
+                         at W+3 and falls at T for T at W+4 or later.
+TINFO after a re-arm     bit 16 falls, bits 17 and 18 stay
+=======================  ==================================================
+
+Runs
+~~~~
+
+Cycles are ``clk`` cycles at 735 ps. The two runs take about 170,000
+cycles. In the sign-off bench they took 5 to 7 s each, and all twelve
+runs 47 to 51 s on a shared machine, where the released ten alone took 29
+to 40 s. The sign-off notes a total above 40 s, because gate-level runs
+and mutants repeat every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 10 10
+
+   * - run
+     - what it checks
+     - review case
+     - cycles
+   * - ``+test=freeze``
+     - ID and FREEZE. With the trigger disabled, a FREEZE on empty rings
+       and again while frozen, then one while sub-band 3 of slice 3 has no
+       whole frame yet. In mid-dump across the 16-bit wrap, with sub-bands
+       2 and 3 of slice 2 a dump behind, so that TDUMP is FFFF while every
+       other sub-band holds 0000, and the slots of TDUMP and TDUMP + 1. With
+       the trigger enabled and sub-band 1 of slice 0 behind. In traffic,
+       early in a frame of every slice, and a FREEZE while frozen. Early in
+       a frame again with ``vis_ready`` held, so that the frames end after
+       the re-arm and must stay invalid. Then a crossing, a FREEZE while
+       frozen, re-arm, FREEZE, a crossing while frozen that changes
+       nothing, re-arm, and a crossing whose record clears bits 17 and 18,
+       each step against the model.
+     - F1, F3, F5
+     - 77,000
+   * - ``+test=freezereset``
+     - The core reset at 16 cycles with T from W-2 to W+10, then once in
+       each of nine ``reg_clk`` cycles from the request. The register port
+       reset at 16 cycles with C from W-2 to W+3, then once in each of nine
+       ``reg_clk`` cycles. After each point ``trig_out`` against W and T,
+       whether the core takes the FREEZE again or the master writes it
+       again, STATUS and the record. A FREEZE in the first ``reg_clk`` cycle
+       after each reset. A crossing and a FREEZE at the freeze logic in the
+       same cycle, the FREEZE a cycle earlier and a cycle later. Finally
+       the freeze is moved across the end of the frame that completes a
+       dump, until two steps a cycle apart miss it and keep it, with TDUMP
+       against the frame's valid bits in every step.
+     - F2, F4
+     - 93,000
+
+Both runs pass ``make freeze-assertions`` with the RTL's assertions on. The
+freeze run is the one that ``make freeze-assertions-fail`` uses, and it
+fails there on its first FREEZE. The meeting cases of the reset run place
+the crossing's closing header from the crossing latency measured on a first
+freeze, as the trigger run does.
+
+Model readings
+~~~~~~~~~~~~~~
+
+- A re-arm clears the valid bits but not what each sub-band last wrote, so
+  a FREEZE right after a re-arm names a dump whose frames are whole in
+  their slots while their valid bits read 0.
+- The model takes a crossing at the header that closes its dump, well
+  before the core does, so it cannot tell on its own which of a crossing
+  and a FREEZE reached the freeze logic first. The meeting cases know it
+  from the placement and give the model the forced record when the FREEZE
+  came first.
+- With T at W+1 or earlier the request meets a core in reset and is served
+  after it, as any register access during ``rst_n``.
+- In the frame-end steps the bench reads the valid bits of the last frame
+  after the FREEZE, and the model takes back exactly the frames that the
+  freeze caught.
+
+Not covered
+~~~~~~~~~~~
+
+- A FREEZE in running traffic that comes within 8 cycles after the last
+  word of a frame, or more than 90 words into one. The frame-end steps
+  cover the end of one frame with the slices in step, where the ring
+  finished the frame 129 cycles before its last word left the port.
+- The cycle at which the forced record is written. A record taken at W+7
+  or W+8 in place of W+9 reads the same at the ports, because the last
+  ring write that a freeze keeps falls by W+3 and reaches the record three
+  cycles later. The design's own assertion on steady reports fails for
+  those two. A record taken at W+6 or earlier fails the frame-end steps.
+
+Mutant check
+~~~~~~~~~~~~
+
+The sign-off draws its mutants on the patched copy with all twelve runs:
+
+=====  =============  ======  ===  ======================================
+level  draw           caught  bar  survivors
+=====  =============  ======  ===  ======================================
+top    all modules    29      26   fetch ``word_first`` without reset
+                                   (slice 2)
+top    control logic  19      14   band power pick enable stuck at 1
+                                   (slice 3)
+=====  =============  ======  ===  ======================================
+
+The survivors are those of the released bench. The draw reaches little of
+the new logic, so we also ran mutants of our own there, against the two
+new runs and the register run:
+
+===========================================  ==============================
+mutant                                       caught by
+===========================================  ==============================
+acknowledge at W+8 or W+10                   reset run, T at W+8 or W+9
+record at W+5 or W+6                         reset run, frame end
+record at W+7 or W+8                         none (see Not covered)
+dump numbers compared unsigned               freeze run, TDUMP across the
+                                             wrap
+TDUMP from slices 2 and 3 alone              freeze run
+bit 18 from slices 0 to 2 alone              freeze run
+FREEZE wins over a crossing in one cycle     reset run, meeting cases
+FREEZE while frozen writes the record        both runs
+a crossing's record keeps bit 17             both runs
+re-arm clears bit 17                         freeze run
+FREEZE decoded at 0x000E                     all three runs
+===========================================  ==============================
