@@ -5,7 +5,14 @@ cd "$(dirname "$0")/.."
 
 make_command=${MAKE:-make}
 summary=$(mktemp -d)
-trap 'rm -rf "$summary"' EXIT
+mkdir -p build
+
+# MEMORY
+# The memory in use every 30 s, for the record of a release run.
+memory_log=build/signoff-memory.tsv
+( while true; do echo "$SECONDS $(free -m | awk '/^Mem:/ {print $3}')"; sleep 30; done ) > "$memory_log" &
+sampler=$!
+trap 'kill "$sampler" 2> /dev/null; rm -rf "$summary"' EXIT
 
 # $1 is the lane's summary file, $2 the make options, the rest its steps in order.
 lane() {
@@ -32,10 +39,11 @@ lane "$summary/3" -k $LANE_TOP_LAYOUTS
 wait "$slice_lane"
 
 # TOP SIGN-OFF AND OWN CHECKS
-# The top's configurations run in two lanes, whose peak memory together fits the machine.
-lane "$summary/4" "$LANE_KEEP" $LANE_TOP_CONFIGS &
+# The top's configurations run in two lanes with half the jobs each, so that their memory together stays
+# within what one run with all the jobs took.
+lane "$summary/4" "$LANE_KEEP $LANE_PAIR" $LANE_TOP_CONFIGS &
 top_lane=$!
-lane "$summary/5" "$LANE_KEEP" $LANE_TOP_BESIDE
+lane "$summary/5" "$LANE_KEEP $LANE_PAIR" $LANE_TOP_BESIDE
 wait "$top_lane"
 lane "$summary/6" "$LANE_KEEP" $LANE_OWN_CHECKS
 
@@ -45,4 +53,5 @@ cat "$summary"/1 "$summary"/3 "$summary"/2 "$summary"/4 "$summary"/5 "$summary"/
 passed=$(cat "$summary"/* | grep -c ' passed ')
 failed=$(cat "$summary"/* | grep -c ' FAILED ')
 echo "signoff: $passed passed, $failed failed"
+echo "memory: at most $(sort -k2 -n "$memory_log" | tail -1 | cut -d' ' -f2) MB in use (every 30 s in $memory_log)"
 [ "$failed" -eq 0 ]
