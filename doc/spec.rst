@@ -486,8 +486,9 @@ Function
 - The link registers of the four slices lie up to 370 um apart, so the
   compare of the four reports is timed over those three cycles
   (``xeng_top_freeze.sdc``), and the assertion ``reports_steady`` checks
-  in every run that the reports are steady in the three cycles before each
-  capture.
+  that the reports are steady in the three cycles before each capture, in
+  the trigger, ``freeze`` and ``freezereset`` runs of the testbench with
+  the assertions on (``make freeze-assertions``).
 - The access sequence counts eight cycles after a FREEZE write before it is
   done, so the core's acknowledge rises at W+9 with the record.
 - The crossing's latency assertion (``pin_from_crossing``) holds for

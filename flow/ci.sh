@@ -68,6 +68,7 @@ step latency-assertions-on-bad-input make assertions-fail
 step freeze-four-state-reset make freeze-xcheck
 step freeze-latency-assertions make freeze-assertions
 step freeze-latency-assertions-on-bad-input make freeze-assertions-fail
+step freeze-steady-reports-on-bad-input make freeze-steady-fail
 
 wait "$function_job"
 for job in top freeze; do

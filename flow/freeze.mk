@@ -233,3 +233,20 @@ check-cells-freeze: $(TOP_DIR)/$(FREEZE_STAGE).def
 # The round's own checks, a step of make signoff.
 checks-freeze: freeze-xcheck freeze-xcheck-netlist freeze-assertions equiv-freeze scan-shift-freeze flat-timing-freeze \
 	check-slack-freeze check-ir-freeze check-cells-freeze
+
+# A copy that takes the forced record a cycle early, while the reports may still change, must fail the
+# reset run on the assertion that holds the multicycle path.
+FREEZE_STEADY_BAD = $(FREEZE_DIR)/bad_steady/xeng_trigger.sv
+$(FREEZE_STEADY_BAD): $(FREEZE_DESIGN)
+	@mkdir -p $(dir $@)
+	sed -e "s/assign force_capture = force_count == 4'd8;/assign force_capture = force_count == 4'd7;/" $(FREEZE_TRIGGER) > $@
+	@grep -q "force_count == 4'd7;" $@
+
+.PHONY: freeze-steady-fail
+freeze-steady-fail: $(FREEZE_STEADY_BAD) $(SIM_MEMORIES)
+	@printf '%s\n' $(filter-out $(FREEZE_TRIGGER),$(FREEZE_TOP_RTL)) $(FREEZE_STEADY_BAD) $(SIM_MEMORIES) \
+		$(CELL_MODELS) $(FREEZE_COPY)/tb/xeng_model.sv $(FREEZE_COPY)/tb/xeng_tb.sv > $(FREEZE_DIR)/bench_steady.f
+	@if $(ASSERTION_RUN) $(FREEZE_DIR)/bench_steady.f +test=freezereset +period_ns=0.709 > $(FREEZE_DIR)/steady_bad.log 2>&1; then \
+		echo "freeze-steady-fail: the run passed with the record a cycle early"; exit 1; fi
+	@grep -m2 -iE 'reports_steady|assert' $(FREEZE_DIR)/steady_bad.log
+	@echo "freeze-steady-fail: failed as it should"

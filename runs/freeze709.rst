@@ -80,8 +80,9 @@ freeze-dev-8   new flops named with escaped brackets, a         +10.0      +9.4 
   the forced capture, because the rings are frozen from W+3 and the reports
   reach the links by W+6. The compare is therefore one combinational cone
   from the links to the record, timed over three cycles
-  (``flow/constraints/xeng_top_freeze.sdc``), and the trigger asserts in
-  every run that the reports are steady before each capture. The 11
+  (``flow/constraints/xeng_top_freeze.sdc``), and the trigger's assertion
+  ``reports_steady`` checks that the reports are steady before each
+  capture in the runs of ``make freeze-assertions``. The 11
   registers of the two stages went. The misses left were eight stream links
   (``gen_stream[0,1,3].u_vis_link``), where the slew repair, which reads
   every net from the placement, had put a drive 2 buffer on released
