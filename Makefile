@@ -338,10 +338,10 @@ flat-timing-fail: $(flat_inputs) flow/checks/flat_timing.tcl
 # only the slice's finished files (flow/signoff.sh). A failing step does not stop the steps after it, and
 # a layout stage that failed is not tried again by the later steps. A new layout target goes into
 # SIGNOFF_SLICE_LAYOUTS or SIGNOFF_TOP_LAYOUTS. Each level's configurations run base revision first, then
-# the ECO revision's (LEVEL-eco), then the speed grade's (LEVEL-eco690). The top's four configurations run
-# two at a time, the base and speed grade in one lane and the ECO and forced freeze revisions in the other,
-# each with half the jobs (SIGNOFF_PAIR_ARGS), because one top run with six jobs used up to 26.7 GB of the
-# machine's 47 GB (runs/freeze709.rst). flow/signoff.sh records the memory in use over the whole run.
+# the ECO revision's (LEVEL-eco), then the speed grade's (LEVEL-eco690), and at the top the forced freeze
+# revision's last. One top run held up to 28.4 GB of the machine's 47 GB, 18 GB of it in the sign-off
+# command's own process whatever its job count (runs/freeze709.rst), so two top runs do not go side by
+# side. flow/signoff.sh records the memory in use over the whole run.
 SIGNOFF_SLICE_LAYOUTS ?= gds-slice views-slice eco-slice eco-revision-slice speed-revision-slice
 SIGNOFF_TOP_LAYOUTS ?= gds-top eco-top eco-revision-top speed-revision-top freeze-revision
 SIGNOFF_OWN ?= xcheck scan-shift flat-timing flat-timing-eco flat-timing-eco690 checks checks-eco checks-cells-routed \
@@ -359,18 +359,15 @@ signoff-layouts: signoff-layouts-slice signoff-layouts-top
 signoff-layouts-slice: $(SIGNOFF_SLICE_LAYOUTS)
 signoff-layouts-top: $(SIGNOFF_TOP_LAYOUTS)
 
-# SIGNOFF_ARGS passes options such as --record or -j N to every run, and the lanes that run side by side
-# add SIGNOFF_PAIR_ARGS after them.
-SIGNOFF_PAIR_ARGS ?=
+# SIGNOFF_ARGS passes options such as --record or -j N to every run.
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
-	$(SIGNOFF) run $(SIGNOFF_DIR)/$*.toml $(SIGNOFF_ARGS) $(SIGNOFF_PAIR_ARGS)
+	$(SIGNOFF) run $(SIGNOFF_DIR)/$*.toml $(SIGNOFF_ARGS)
 
 signoff:
 	@LANE_KEEP="$(signoff_keep)" LANE_SLICE_LAYOUTS=signoff-layouts-slice LANE_TOP_LAYOUTS=signoff-layouts-top \
 		LANE_SLICE_CONFIGS="$(call signoff_configs,xeng_slice)" \
-		LANE_TOP_CONFIGS="signoff-xeng_top signoff-xeng_top-$(SPEED_STAGE)" \
-		LANE_TOP_BESIDE="signoff-xeng_top-eco signoff-xeng_top-$(FREEZE_STAGE)" \
-		LANE_PAIR="SIGNOFF_PAIR_ARGS=-j3" LANE_OWN_CHECKS="$(SIGNOFF_OWN)" MAKE="$(MAKE)" flow/signoff.sh
+		LANE_TOP_CONFIGS="$(call signoff_configs,xeng_top) signoff-xeng_top-$(FREEZE_STAGE)" \
+		LANE_OWN_CHECKS="$(SIGNOFF_OWN)" MAKE="$(MAKE)" flow/signoff.sh
 
 # HAND-OFF
 include flow/handoff.mk

@@ -39,17 +39,11 @@ lane "$summary/3" -k $LANE_TOP_LAYOUTS
 wait "$slice_lane"
 
 # TOP SIGN-OFF AND OWN CHECKS
-# The top's configurations run in two lanes with half the jobs each, so that their memory together stays
-# within what one run with all the jobs took.
-lane "$summary/4" "$LANE_KEEP $LANE_PAIR" $LANE_TOP_CONFIGS &
-top_lane=$!
-lane "$summary/5" "$LANE_KEEP $LANE_PAIR" $LANE_TOP_BESIDE
-wait "$top_lane"
-lane "$summary/6" "$LANE_KEEP" $LANE_OWN_CHECKS
+lane "$summary/4" "$LANE_KEEP" $LANE_TOP_CONFIGS $LANE_OWN_CHECKS
 
 echo
 echo "sign-off steps"
-cat "$summary"/1 "$summary"/3 "$summary"/2 "$summary"/4 "$summary"/5 "$summary"/6
+cat "$summary"/1 "$summary"/3 "$summary"/2 "$summary"/4
 passed=$(cat "$summary"/* | grep -c ' passed ')
 failed=$(cat "$summary"/* | grep -c ' FAILED ')
 echo "signoff: $passed passed, $failed failed"
