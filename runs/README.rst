@@ -4,7 +4,8 @@ Runs
 One row per run that reached a stage worth keeping. Times are setup slack at
 SS with 5% OCV and the SDC's uncertainty, at 735 ps unless the column says
 709 ps, with the worst slack in brackets where WNS
-is 0. The speed grade's rows (``grade-*`` and ``release-1.1 *-690``) are at 690 ps throughout. Placement figures
+is 0. The speed grade's rows (``grade-*`` and ``release-1.1 *-690``) are at 690 ps throughout. The
+forced freeze rows (``freeze-*``) are the top alone. Placement figures
 use estimated wires, so hold is not timed before the clock tree. Routed
 figures are the flow's own, with parasitics extracted from the routed
 layout, and hold is given at the fast corner. Area is standard cells and taps. Overflow is the global
@@ -68,6 +69,13 @@ release-1.1 sl-690     sign-off   0 (+16.3)  0        --         --       +5.9 F
 release-1.1 top-690    sign-off   0 (+5.4)   0        --         --       +9.3 FF   --        0    4,790
 rel10-check            routed     --         --       --         --       --        --        --   --
 ci-trial-13            landing    --         --       --         --       --        --        --   --
+freeze-dev-2           routed     -2,965     -46,298  -2,991     -46,806  --        --        198  --
+freeze-dev-3           routed     -2,270     -35,621  -2,296     -36,158  --        --        250  --
+freeze-dev-4           routed     -651       -14,321  -677       -15,977  -42.0 FF  --        1    --
+freeze-dev-5           routed     -412       -11,732  -438       -13,185  -4.6 FF   --        0    --
+freeze-dev-6           routed     -10.1      -26.5    -36.1      -181     +9.4 FF   --        0    --
+freeze-dev-7           routed     0 (+32.4)  0        0 (+6.4)   0        +9.4 FF   --        0    --
+freeze-dev-8           routed     0 (+29.9)  0        0 (+10.0)  0        +9.4 FF   --        0    --
 =====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
@@ -89,3 +97,4 @@ Records:
 - ``speed-grade.rst``: the speed grade at 690 ps, its path classes, trials and views
 - ``dump-loop.rst``: why the top's placement moved in layout trial 6, and what a re-placement needs
 - ``release-1.1.rst``: release 1.1, all three revisions built and signed off whole from a clean clone, with their hand-off and the comparison of the released revisions (run ``rel10-check``)
+- ``freeze709.rst``: the forced freeze revision's patch, its rounds ``freeze-dev-1`` to ``-8`` on the ECO revision's top, and their checks

@@ -156,3 +156,44 @@ Checks of the rounds, on ``freeze-dev-8``:
   after reset, on the patched RTL and on the round's netlist with the ECO
   revision's slice.
 - ``make flat-timing-freeze``: every flat check passes in both modes.
+
+Sign-off
+--------
+
+Run ``freeze-signoff-dev`` ran the whole configuration ``xeng_top-freeze709``
+on the layout of ``freeze-dev-8``, with six jobs, in 5,189 s, beside other
+work on the machine for part of it::
+
+    SIGNOFF FAIL xeng_top-freeze709 (not signed off): 29 passed; failed: ir, record; not applicable: antenna, rebuilt, faults
+    FAIL  ir           0 of 2 items passed, 3560 s
+            fail drop/VDD: 3.8229 % (at most 2), 26.8 mV at u_slice2 (244.752, 129.936)
+            fail drop/VSS: 4.5587 % (at most 2), 31.9 mV at u_slice3 (410.448, 129.52)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for xeng_top-freeze709: run once with --record, and commit it
+
+- Every other check passed: the bench's twelve runs, coverage, mutants,
+  the runs on both netlists (gatesim), equivalence with the patched
+  synthesis, the RTL check, crossings, frozen (7 of 7 against the ECO
+  revision's top), timing, electrical, parasitics, DRC, LVS, routing and
+  the clocks.
+- Setup at 709 ps is +10.2 ps at SS and hold +9.4 ps at FF. The
+  configuration's multicycle path is noted as resting on the project's
+  own check, which is ``reports_steady`` (``make freeze-steady-fail``
+  shows it failing on a record taken a cycle early).
+- ``ir`` reads what it reads on the ECO revision's layout, at the slice
+  centre nodes, and stands in signoff/pending as a fault of the command.
+  The round's own drop analysis reads 1.26% and 1.74%.
+- ``record`` has no row yet. A run with ``--record``, as ``make signoff``
+  runs in a release, writes it.
+
+The command's process tree held 15 to 28.4 GB for most of the run, 18 GB
+of it in the command's own process, against 47 GB on the machine, so two
+top runs do not fit side by side and ``make signoff`` runs the top's four
+configurations one after another.
+
+An earlier sign-off of the first round's layout (``--only`` the layout and
+timing checks, run ``freeze-dev-7``) had found the unannotated nets and
+the exceptions that matched no change, and a first whole run was stopped
+when its LVS found that the GDS was older than the layout: the GDS rule had
+been told to treat its DEF as old, so it had not been rewritten. The whole
+run above read a GDS written from the last layout.

@@ -6,9 +6,11 @@ complex samples), sends full-resolution visibilities to the chip's DRAM
 integrator, and runs an incoherent dedispersion trigger that freezes a ring
 of the last 30 dumps. Four identical slices (`xeng_slice`, 14 SRAMs each)
 are hardened once and placed four times under an L-shaped top (`xeng_top`,
-two SRAMs). One silicon plan comes in three revisions: the base at 735 ps
+two SRAMs). One silicon plan comes in four revisions: the base at 735 ps
 (1.36 GHz), the ECO revision at 709 ps (1.41 GHz) and the speed grade at
-690 ps (1.45 GHz), the last two by timing ECO on the routed base layout.
+690 ps (1.45 GHz), the last two by timing ECO on the routed base layout,
+and the forced freeze revision, the ECO revision's top at 709 ps with a
+functional ECO that adds a FREEZE register.
 
 ![Routed top level of the ECO revision (run release-1.0, the same layout as signoff-5): four slices, the top logic in the south-west slot and the PHY notch in the north-east](doc/images/xeng_top_routed.png)
 
@@ -19,6 +21,7 @@ two SRAMs). One silicon plan comes in three revisions: the base at 735 ps
 | base | 735 ps | `final` | SIGNOFF PASS, 27 passed | SIGNOFF OPEN, 27 passed, open: `ir` | release-1.1 |
 | ECO | 709 ps | `eco709`: 1 round in the slice, 2 at the top | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 28 passed, open: `ir` | release-1.1 |
 | speed grade | 690 ps | `eco690`: 1 more round in the slice, 2 more at the top | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 28 passed, open: `ir` | release-1.1 |
+| forced freeze | 709 ps | `freeze709`: the ECO top with the FREEZE patch (round `freeze709_1`) and a repair (`freeze709`) | the ECO revision's | SIGNOFF FAIL, 29 passed, failed: `ir` (listed since) and `record` (no row yet) | freeze-signoff-dev |
 
 Instances touched by the ECO rounds, summed against the base layout (run
 release-1.1, limit 3% a level):
@@ -27,6 +30,7 @@ release-1.1, limit 3% a level):
 |---|---|---|
 | ECO, 709 ps | 23 (0.04%): round `eco709` 23 | 160 (0.36%): rounds `eco709_1` 140, `eco709` 20 |
 | speed grade, 690 ps | 599 (0.98%): the 709 ps round and round `eco690` 576 | 252 (0.56%): the two 709 ps rounds, `eco690_1` 65, `eco690` 27 |
+| forced freeze, 709 ps | the ECO revision's slice | 928 (2.06%): the two 709 ps rounds, `freeze709_1` 767 (701 added, 65 removed, 1 resized), `freeze709` 1 (run freeze-dev-8) |
 
 Release 1.1 is commit a22326e. It was built from a clean clone and signed
 off whole in run `release-1.1`, with `make signoff` and then `make
@@ -52,6 +56,19 @@ model of the slices' load is listed as a fault of the command, so the top
 is SIGNOFF OPEN and not signed off. The project's own drop check stands
 in for it.
 
+The forced freeze revision adds a FREEZE register (0x000A), which freezes
+the four rings at once, an ID register (0x000B, 1 in this revision and 0 in
+the others) and two bits of the trigger record (Aladfar-XENG interface,
+Register map). It is a functional ECO on the ECO revision's routed top: the
+patch in `eco/freeze` applies to a copy of the RTL and testbench under
+`build/freeze`, so the released files stay as they are, and two rounds
+copy the patched cones into the layout and repair it
+([runs/freeze709.rst](runs/freeze709.rst)). Its figures come from the
+development runs `freeze-dev-8` (layout) and `freeze-signoff-dev`
+(sign-off) on the ECO revision's build from release 1.1. Release 1.2, a
+clean-clone `make signoff` and `make handoff` of all four revisions, has
+not been run yet.
+
 ## Status
 
 Closed:
@@ -74,6 +91,14 @@ Closed:
   within 4 ps of the routed top.
 - Release 1.1: all six configurations from one clean clone, with the
   released revisions unchanged (above).
+- The forced freeze revision's function and layout (runs `freeze-dev-8`
+  and `freeze-signoff-dev`): the patched testbench's twelve runs on the
+  patched RTL and on both netlists, coverage and mutants; the rounds'
+  netlist proved equal to the patched RTL; 928 instances touched in all
+  (2.06%) with no released cell moved by the rounds; 709 ps met at
+  sign-off and in flat timing; the scan shift through every chain and the
+  four-state reset check on its netlist. Its added flops are on `clk`
+  chains 17 and 18. Its drop check is open as in the other top revisions.
 
 Open:
 
@@ -97,6 +122,19 @@ Open:
 - Six mutants survive the testbench (four in the slice's draw, two in the
   top's); the test plan argues for each that it shows nothing at the ports
   within the interface's rules.
+- Release 1.2 has not been built: the forced freeze revision's figures
+  come from development runs on a build whose released DEFs carry release
+  1.1's SHA-256 (its top's `eco709` round, run again with the changed round
+  script, gave the released DEF), and `make signoff` with the fourth
+  revision has not run from a clean clone. Release 1.1's run took 4 h 46
+  min, and the forced freeze sign-off adds about 65 to 85 min after the
+  other top runs, since one top run held up to 28.4 GB and two do not fit
+  side by side, so the whole run is expected to take about 6 h, over the
+  5 h 30 min that release 1.2 allows. The sign-off record (`record`) of
+  the new configuration has no row in runs/signoff.csv until that run.
+- The forced freeze record's capture cycle (W+9) is not seen at the ports:
+  a record taken at W+7 or W+8 reads the same there, and only the RTL's
+  assertion `reports_steady` catches it (doc/testplan.rst, Not covered).
 - The base and ECO revisions' slice views still read the router's
   extraction, up to 8.6 ps from sign-off's on an arc, because the top
   placed on views from the other extraction missed 735 ps by 127 ps
@@ -111,6 +149,12 @@ Open:
 | hold at FF, ECO revision (sign-off) | >= 0 | +6.1 ps | +9.3 ps | release-1.1 |
 | setup at 690 ps, speed grade (sign-off) | >= 0 | +16.3 ps | +5.4 ps | release-1.1 |
 | hold at FF, speed grade (sign-off) | >= 0 | +5.9 ps | +9.3 ps | release-1.1 |
+| setup at 709 ps, forced freeze revision (sign-off) | >= 0 | (ECO revision's) | +10.2 ps | freeze-signoff-dev |
+| hold at FF, forced freeze revision (sign-off) | >= 0 | (ECO revision's) | +9.4 ps | freeze-signoff-dev |
+| instances touched, forced freeze revision (709 ps rounds and the two freeze rounds) | <= 3%, moves <= 10 um | -- | 928 (2.06%), farthest 1.67 um, no move in the freeze rounds | freeze-dev-8 |
+| flat timing at 709 ps, forced freeze revision | >= 0 | -- | setup +3.7 ps, hold +6.0 ps | freeze-dev-8 |
+| static drop, forced freeze revision (sign-off; flow's own check) | 2.0% top | -- | 4.56% at the slice nodes, tool fault, listed; 1.74% own | freeze-signoff-dev; freeze-dev-8 |
+| coverage and mutants, forced freeze revision's patched testbench | >= 90%; 85% / 70% | -- | 100% / 99.07%; 97% / 95% | freeze-signoff-dev |
 | instances touched by the ECO rounds, ECO revision (sum of rounds) | <= 3%, moves <= 10 um | 23 resized (0.04%), no move | 160 (0.36%), farthest 1.67 um | release-1.1 |
 | instances touched by the ECO rounds, speed grade (709 ps and 690 ps rounds) | <= 3%, moves <= 10 um | 599 (0.98%), farthest 1.94 um | 252 (0.56%), farthest 1.67 um | release-1.1 |
 | instances changed against base (sign-off's frozen check) | -- | 23 resized (709 ps); 578 resized, 18 added, 58 moved (690 ps) | 158 resized, 24 moved (709 ps); 241 resized, 40 moved (690 ps) | release-1.1 |
@@ -153,12 +197,15 @@ the tools, their versions and which one runs each step. Results go to
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks (below), ending with `N passed, N failed` |
-| `make signoff` | every level to GDS in all three revisions, the sign-off command on all six configurations (the slice's beside the top's layout stages), then the project's own checks (`SIGNOFF_ARGS="--record -j 6"` passes options) |
+| `make signoff` | every level to GDS in all four revisions, the sign-off command on all seven configurations (the slice's beside the top's layout stages, the top's two at a time), then the project's own checks (`SIGNOFF_ARGS="--record -j 6"` passes options) |
 | `make synth` | synthesis of both levels |
 | `make final-slice gds-slice views-slice` | the slice from floorplan to routed database, GDS and timing views |
 | `make final-top gds-top` | the same for the top |
 | `make eco-revision` | the ECO rounds at 709 ps on both routed databases (one in the slice, two at the top), with GDS and the slice's views |
 | `make speed-revision` | the speed grade's rounds at 690 ps on the ECO revision's databases (one in the slice, two at the top), with GDS and the slice's views |
+| `make freeze-sources freeze-synth` | the forced freeze revision's patched copy of the RTL and testbench (patches in `eco/freeze`) under `build/freeze`, and its synthesis |
+| `make freeze-revision` | the forced freeze rounds on the ECO revision's routed top (`freeze709_1`, the patch, and `freeze709`, a repair), with GDS |
+| `make checks-freeze` | the forced freeze revision's own checks: four-state reset check on its RTL and netlist, latency assertions, equivalence with the patched RTL, scan shift, flat timing, slack, drop and SLVT share |
 | `make equiv` | equivalence of the last netlists with the RTL (`EQUIV_NETLIST_<level>=build/<level>/final_proof.v` for the routed ones) |
 | `make early` | the sign-off command's constraint and tap checks on the placed layouts |
 | `make checks checks-slack checks-route checks-ir` | utilization, channels, floorplan and scan targets, supply vias beside memory pins, SLVT share, stage slack, routing and static drop of the base revision |
@@ -166,7 +213,7 @@ the tools, their versions and which one runs each step. Results go to
 | `make checks-fail` | each of those checks on its bad input in tests/cases |
 | `make xcheck assertions scan-shift flat-timing flat-timing-eco flat-timing-eco690` | four-state reset check, trigger latency assertions, scan shift through every chain, flat timing across the levels in each revision |
 | `make pin-order` | the pin list of each level for the hand-off |
-| `make handoff` | each revision's views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, sign-off verdict) in `build/handoff/base/`, `eco709/` and `eco690/`, with a manifest; run after `make signoff` |
+| `make handoff` | each revision's views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, sign-off verdict) in `build/handoff/base/`, `eco709/`, `eco690/` and `freeze709/`, with a manifest; run after `make signoff` |
 
 `.ci/run` installs what it needs and runs `make ci`. The landing checks run
 the testbench, coverage and mutants at both levels beside the full-size
