@@ -106,3 +106,13 @@ itself.
 Run ``ci-trial-13`` at commit b2244f7, the release 1.1 record, passed 21 of
 21 in 23 minutes (1,402 s) with the machine to itself. Its stage times were
 not broken down.
+
+Run ``ci-trial-14`` at commit d116616, with the forced freeze revision's
+landing checks, passed 27 of 27 in 26 minutes (1,536 s). The new steps
+took 0 s (patched copy), 2 s (four-state reset check), 41 s (latency
+assertions), 15 s and 16 s (their two bad inputs), and the patched
+testbench's sign-off bench ran after the top's function checks, beside the
+flow. For its first 13 minutes the machine also ran the end of the forced
+freeze sign-off (DRC) and the hand-off of that revision. The commits after
+it change ``make signoff``'s lanes, the README and the records only.
+

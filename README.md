@@ -219,12 +219,15 @@ the tools, their versions and which one runs each step. Results go to
 the testbench, coverage and mutants at both levels beside the full-size
 flow through routing and GDS, then early sign-off, equivalence of the
 routed netlists and the project's own checks on the base revision, each
-own check also on a bad input. The ECO rounds and their sums are built by
-`make signoff` only. The landing checks passed 21 of 21 from a clean clone
-at commit 4ac9854 in 18 minutes with the machine to itself (run
-`ci-trial-12`), and at the release record's commit b2244f7 in 23 minutes
-(run `ci-trial-13`); the commits after it change only documents and
-records.
+own check also on a bad input. They also run the forced freeze revision's
+patched testbench on its patched RTL, its four-state reset check and its
+latency assertions with their bad inputs. The ECO rounds and their sums
+are built by `make signoff` only. The landing checks passed 21 of 21 from
+a clean clone at commit 4ac9854 in 18 minutes with the machine to itself
+(run `ci-trial-12`), and 27 of 27 at commit d116616 in 26 minutes while
+the machine finished another sign-off run (run `ci-trial-14`); the
+commits after it change `make signoff`'s lanes, documents and records
+only.
 
 ## Documents
 
