@@ -90,8 +90,10 @@ FREEZE_SDC = flow/constraints/xeng_top_freeze.sdc
 FREEZE_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	$(foreach group,INVBUF SIMPLE AO OA,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib.gz)))
 
-$(FREEZE_PATCH): $(FREEZE_SYNTH) build/xeng_top/synth.v eco/freeze/points.txt flow/freeze/cone_patch.py
-	$(PYTHON) flow/freeze/cone_patch.py --new $(FREEZE_SYNTH) --old build/xeng_top/synth.v \
+build/xeng_top/registers.tsv: build/xeng_top/synth.v ;
+
+$(FREEZE_PATCH): $(FREEZE_SYNTH) build/xeng_top/registers.tsv eco/freeze/points.txt flow/freeze/cone_patch.py
+	$(PYTHON) flow/freeze/cone_patch.py --new $(FREEZE_SYNTH) \
 		--new-registers $(FREEZE_DIR)/xeng_top/registers.tsv --old-registers build/xeng_top/registers.tsv \
 		--liberty $(FREEZE_LIBERTY) --points eco/freeze/points.txt --out $@ > $(FREEZE_DIR)/patch.log
 	@head -1 $(FREEZE_DIR)/patch.log

@@ -19,7 +19,7 @@ SLICE_DIR := $(LAYOUT_BUILD)/xeng_slice
 TOP_DIR := $(LAYOUT_BUILD)/xeng_top
 SLICE_VIEWS := $(SLICE_DIR)/views
 
-layout_common := $(LAYOUT_DIR)/setup.tcl $(LAYOUT_DIR)/checks.tcl $(LAYOUT_DIR)/outline.tcl
+layout_common := $(LAYOUT_DIR)/setup.tcl $(LAYOUT_DIR)/checks.tcl $(LAYOUT_DIR)/outline.tcl $(LAYOUT_DIR)/round.tcl
 slice_settings := $(LAYOUT_DIR)/xeng_slice.tcl $(layout_common)
 top_settings := $(LAYOUT_DIR)/xeng_top.tcl $(layout_common)
 layout_hooks = $(wildcard $(TOOL_HOOKS)/pnr_$(1)*.tcl)

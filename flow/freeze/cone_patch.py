@@ -6,7 +6,6 @@ from collections import defaultdict
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
-parser.add_argument("--old", required=True, help="synthesized netlist of the released RTL")
 parser.add_argument("--new-registers", required=True, help="register record of the patched netlist")
 parser.add_argument("--old-registers", required=True, help="register record of the released netlist")
 parser.add_argument("--liberty", nargs="+", required=True, help="libraries that give the cells' pin directions")
@@ -121,7 +120,6 @@ def register_record(path):
 
 
 new_inputs, new_cells, new_drivers = read_netlist(args.new)
-old_inputs, old_cells, old_drivers = read_netlist(args.old)
 new_gates, new_sources = register_record(args.new_registers)
 old_gates, old_sources = register_record(args.old_registers)
 
@@ -136,11 +134,6 @@ def is_gate(master):
 
 def is_box(master):
     return master in ("xeng_slice", "xeng_sync") or master.startswith("fakeram")
-
-
-def function_name(master):
-    found = re.match(r"([A-Za-z0-9]+?)(x\d+\w*)?_ASAP7_75t_(R|L|SL)$", master)
-    return found.group(1) if found else master
 
 
 # POINTS
@@ -159,7 +152,7 @@ added_registers = []
 for name, (master, pins) in sorted(new_cells.items()):
     if not is_flop(master):
         continue
-    if name not in old_cells:
+    if name not in old_gates:
         added_registers.append(name)
     elif listed(source_of[name], patterns):
         changed_registers.append(name)

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/round.tcl
 set ::clock_tree_built 1
 # A round starts from the routed database ECO_FROM (default: final), and a later round from the one before.
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
@@ -44,12 +45,8 @@ report_timing_at ${eco_stage}_before $eco_period
 report_hold ${eco_stage}_before
 
 # BASELINE
-# Master and place of every cell before the round, to count what it touches and how far cells move.
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [round_baseline]
 
 # PORT BUDGETS OF THE ROUND
 # A round with an output share in the settings repairs the paths to the level's outputs against that share
@@ -72,81 +69,18 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -set
   {*}$eco_setup_options
 repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 
-# Only cells that the repair changed or added are legalized, within the move limit. The others are
-# locked meanwhile.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement $eco_max_move
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets of changed cells lose their wires and are routed again.
-set touched_nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Only cells that the repair changed or added are legalized, within the move limit, and their nets are
+# routed again.
+set changed [round_changed $before]
+legalize_only $changed $eco_max_move
+clear_wires $changed
 global_route -end_incremental -congestion_report_file $reports/${eco_stage}_congestion.rpt
 detailed_route -output_drc $reports/${eco_stage}_drc.rpt -verbose 1
 filler_placement $filler_cells
 check_placement -verbose
 
 # COUNT
-set added 0
-set resized 0
-set moved 0
-set farthest 0.0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match FILLER* $name]} {
-    continue
-  }
-  if {![dict exists $before $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $before $name] master x y
-  lassign [$inst getLocation] new_x new_y
-  set distance [um [expr {abs($new_x - $x) + abs($new_y - $y)}]]
-  set farthest [expr {max($farthest, $distance)}]
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {$distance > 0} {
-    incr moved
-  }
-}
-set removed 0
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-set touched [expr {$added + $resized + $moved + $removed}]
-puts [format "eco: %d instances touched (%d added, %d resized, %d moved, %d removed), %.2f%% of %d, farthest move %.2f um" \
-  $touched $added $resized $moved $removed [expr {100.0 * $touched / [dict size $before]}] [dict size $before] $farthest]
-# A round that moves a cell farther than the limit writes nothing.
-if {$farthest > $eco_max_move} {
-  error [format "a cell moved %.2f um, over the limit of %s um" $farthest $eco_max_move]
-}
+count_round $before $eco_max_move
 
 run_hooks eco_end
 write_stage $eco_stage

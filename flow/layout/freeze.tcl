@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/round.tcl
 set ::clock_tree_built 1
 set eco_from $::env(ECO_FROM)
 set eco_stage $::env(ECO_STAGE)
@@ -26,10 +27,7 @@ report_hold ${eco_stage}_before
 
 # BASELINE
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [round_baseline]
 
 # Cells whose outputs drive nothing before the patch are not the patch's to remove.
 proc is_dead {inst} {
@@ -296,18 +294,8 @@ foreach entry $added_flops {
 }
 
 # LEGALIZATION
-# Only the new cells move onto free sites. The others are locked meanwhile.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {60 30}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Only the new cells move onto free sites.
+legalize_only $added_cells {60 30}
 
 # TAPS
 # A net of the released layout whose new loads lie far from its driver would carry them on its extracted
@@ -357,17 +345,7 @@ foreach net [$block getNets] {
 }
 lappend added_cells {*}$tap_cells
 puts "eco: $tap_count nets hand their far new loads to a buffer beside the driver"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $tap_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {60 30}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_only $tap_cells {60 30}
 
 # The placement drops the extracted parasitics, so every net is estimated from it, and the nets that the
 # round starts with read their extraction again.
@@ -399,44 +377,19 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -setup_margin [set ${eco_stage}_setup_margin] {*}$freeze_setup_options
 repair_timing -hold -hold_margin [set ${eco_stage}_hold_margin] {*}$freeze_hold_options
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement $eco_max_move
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set changed [round_changed $before]
+legalize_only $changed $eco_max_move
 
 # ROUTING
-# Nets of new, changed and rewired cells lose their wires and are routed again.
-set touched_nets {}
-foreach inst [concat $changed [lmap name $rewired {find_inst $name}]] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] $net
-    }
-  }
-}
+# Nets of new, changed and rewired cells lose their wires and are routed again, with the scan nets that
+# the new flops joined.
+set chain_nets {}
 foreach entry $added_flops {
   foreach name [lindex $entry 1] {
-    set net [[[find_inst $name] findITerm SI] getNet]
-    dict set touched_nets [$net getName] $net
+    lappend chain_nets [[[find_inst $name] findITerm SI] getNet]
   }
 }
-foreach net [dict values $touched_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+clear_wires [concat $changed [lmap name $rewired {find_inst $name}]] $chain_nets
 global_route -end_incremental -congestion_report_file $reports/${eco_stage}_congestion.rpt
 detailed_route -output_drc $reports/${eco_stage}_drc.rpt -verbose 1
 
@@ -459,62 +412,7 @@ global_connect
 check_placement -verbose
 
 # COUNT
-set added 0
-set resized 0
-set moved 0
-set farthest 0.0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match FILLER* $name]} {
-    continue
-  }
-  if {![dict exists $before $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $before $name] master x y
-  lassign [$inst getLocation] new_x new_y
-  set distance [um [expr {abs($new_x - $x) + abs($new_y - $y)}]]
-  set farthest [expr {max($farthest, $distance)}]
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {$distance > 0} {
-    incr moved
-  }
-}
-set removed 0
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-set touched [expr {$added + $resized + $moved + $removed}]
-puts [format "eco: %d instances touched (%d added, %d resized, %d moved, %d removed), %.2f%% of %d, farthest move %.2f um" \
-  $touched $added $resized $moved $removed [expr {100.0 * $touched / [dict size $before]}] [dict size $before] $farthest]
-if {$farthest > $eco_max_move} {
-  error [format "a cell moved %.2f um, over the limit of %s um" $farthest $eco_max_move]
-}
-
-# CELL LISTS
-# Added, removed and moved cells, for the frozen check's exceptions.
-set lists [open $reports/${eco_stage}_cells.txt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match FILLER* $name]} {
-    continue
-  }
-  if {![dict exists $before $name]} {
-    puts $lists "added\t$name\t[[$inst getMaster] getName]"
-  } elseif {[lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
-    puts $lists "moved\t$name\t[[$inst getMaster] getName]"
-  }
-}
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
-    puts $lists "removed\t$name\t[lindex [dict get $before $name] 0]"
-  }
-}
-close $lists
+count_round $before $eco_max_move
 
 write_stage $eco_stage
 write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/$eco_stage.v
