@@ -88,7 +88,11 @@ freeze-dev-8   new flops named with escaped brackets, a         +10.0      +9.4 
   every net from the placement, had put a drive 2 buffer on released
   channel nets.
 - freeze-dev-7: the released nets are held while the slew repair runs, so
-  it buffers only the new nets. The round met 709 ps, but a sign-off run
+  it buffers only the new nets. The round met 709 ps. A first sign-off run
+  of its layout stopped at the command's netlist reader, which refused a
+  copied cell that shared its name with a net (``..._idle``), so copied
+  cells now take the prefix ``freeze_c`` and their nets ``freeze_n``; the
+  round run again with those names gave the same figures. A sign-off run
   of its layout (``--only`` the layout and timing checks) failed
   ``parasitics``: 22 nets, all on the eight flops that take their enable
   into their data, had no parasitics, because those flops were named with

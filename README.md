@@ -65,9 +65,13 @@ patch in `eco/freeze` applies to a copy of the RTL and testbench under
 copy the patched cones into the layout and repair it
 ([runs/freeze709.rst](runs/freeze709.rst)). Its figures come from the
 development runs `freeze-dev-8` (layout) and `freeze-signoff-dev`
-(sign-off) on the ECO revision's build from release 1.1. Release 1.2, a
-clean-clone `make signoff` and `make handoff` of all four revisions, has
-not been run yet.
+(sign-off) on the ECO revision's build from release 1.1, with the patches,
+scripts and settings of commit 993cc1c. The commits after it change
+comments, the landing checks, `make signoff`'s lanes, the records, and
+move steps that the rounds share into procedures; the ECO revision's top
+round and both forced freeze rounds run again after that move gave the
+same DEFs. Release 1.2, a clean-clone `make signoff` and `make handoff`
+of all four revisions, has not been run yet.
 
 ## Status
 
