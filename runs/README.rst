@@ -70,6 +70,7 @@ release-1.1 top-690    sign-off   0 (+5.4)   0        --         --       +9.3 F
 rel10-check            routed     --         --       --         --       --        --        --   --
 ci-trial-13            landing    --         --       --         --       --        --        --   --
 ci-trial-14            landing    --         --       --         --       --        --        --   --
+ci-trial-15            landing    --         --       --         --       --        --        --   --
 freeze-dev-2           routed     -2,965     -46,298  -2,991     -46,806  --        --        198  --
 freeze-dev-3           routed     -2,270     -35,621  -2,296     -36,158  --        --        250  --
 freeze-dev-4           routed     -651       -14,321  -677       -15,977  -42.0 FF  --        1    --
@@ -88,7 +89,7 @@ Records:
 - ``top-rtl-channels.rst``: the RTL change after run 11 and run 12
 - ``route.rst``: clock trees, routing and GDS of both levels
 - ``signoff-1.rst``: the first whole sign-off run of each level
-- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-14``
+- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-15``
 - ``signoff-3.rst``: both levels rebuilt and signed off whole in a clean clone
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
 - ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone

@@ -116,3 +116,9 @@ flow. For its first 13 minutes the machine also ran the end of the forced
 freeze sign-off (DRC) and the hand-off of that revision. The commits after
 it change ``make signoff``'s lanes, the README and the records only.
 
+Run ``ci-trial-15`` at commit 5d312ca, after the rounds' shared steps moved
+into procedures, passed 27 of 27 in 24 minutes (1,425 s) with the machine
+to itself. A first start of it stopped when the disk filled up with the
+build folders of earlier trials and runs, and was started again once they
+were removed.
+

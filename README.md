@@ -228,10 +228,9 @@ patched testbench on its patched RTL, its four-state reset check and its
 latency assertions with their bad inputs. The ECO rounds and their sums
 are built by `make signoff` only. The landing checks passed 21 of 21 from
 a clean clone at commit 4ac9854 in 18 minutes with the machine to itself
-(run `ci-trial-12`), and 27 of 27 at commit d116616 in 26 minutes while
-the machine finished another sign-off run (run `ci-trial-14`); the
-commits after it change `make signoff`'s lanes, documents and records
-only.
+(run `ci-trial-12`), and 27 of 27 at commit 5d312ca in 24 minutes (run
+`ci-trial-15`); the commits after it change only `make signoff`'s kept
+files and the records.
 
 ## Documents
 
