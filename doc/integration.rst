@@ -36,9 +36,10 @@ them:
 - A board that sees ``trig_out`` rise on one chip writes FREEZE on the
   others. ``trig_out`` of a chip is 1 before its ``reg_ack`` rises, so the
   board can take the acknowledge as the sign that the chip is frozen.
-- The forced record (TINFO bit 17) names the newest dump that all four
-  rings hold whole, or sets bit 18 when some sub-band has written no frame
-  since reset.
+- The forced record (TINFO bit 17) names the oldest of the 16 dumps that
+  the sub-bands last wrote whole. Every sub-band that received a block in
+  that dump holds its frame in slot TDUMP mod 30. Bit 18 is set when some
+  sub-band has written no frame since reset.
 
 Its top has 11 more flops, on ``clk`` scan chains 16 to 18, which are 0, 4
 and 7 flops longer than in the other revisions. Its netlist differs from

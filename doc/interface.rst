@@ -15,7 +15,8 @@ same in everything else.
 
 All times are in cycles of the clock that the signal belongs to. "Cycle n"
 means the rising edge n of that clock. A valid/ready transfer happens at an
-edge where both are 1.
+edge where both are 1. A source holds valid and its data until the
+transfer, and the visibility stream keeps this rule.
 
 Clocks and resets
 -----------------
@@ -59,10 +60,10 @@ register stages from the top into each slice (four cycles) and a margin, so
 that every register sees the reset for at least eight cycles. Both resets may
 be asserted in any order and overlap.
 
-While ``rst_n`` is low, and until the core has left reset, ``smp*_ready`` is
-0, ``vis_valid`` is 0 and ``trig_out`` is 0. While ``reg_rst_n`` is low, and
-until the register port has left reset, ``reg_ack`` is 0 and requests are
-ignored. No port accepts a transfer while the logic behind it is in reset.
+From the cycle in which ``rst_n`` takes effect until the core has left
+reset, ``smp*_ready`` is 0, ``vis_valid`` is 0 and ``trig_out`` is 0. From
+the cycle in which ``reg_rst_n`` takes effect until the register port has
+left reset, ``reg_ack`` is 0 and requests are ignored. No port accepts a transfer while the logic behind it is in reset.
 
 Ports of ``xeng_top``
 ---------------------
@@ -195,12 +196,11 @@ are frozen changes nothing, the record included.
 
 A forced freeze of rings that are not frozen writes the record at W+9:
 TINFO bit 16 (valid) and bit 17 (forced) are 1, the trial and width of
-TINFO and TSUM read 0, and TDUMP holds the newest dump that all four rings
-hold whole once the freeze has reached them. That is the oldest of the 16
-dumps that the sub-bands of the four slices last wrote whole to their rings
-up to W+3 (each slice reports the oldest of its four on
-``status_ring_dump``). Every sub-band of every slice then holds that dump's
-frame whole in slot TDUMP mod 30, with TDUMP in its header word. If some
+TINFO and TSUM read 0, and TDUMP holds the oldest of the 16 dumps that the
+sub-bands of the four slices last wrote whole to their rings up to W+3
+(each slice reports the oldest of its four on ``status_ring_dump``). Every
+sub-band that received a block in that dump then holds its frame whole in
+slot TDUMP mod 30, with TDUMP in its header word. If some
 sub-band has not written a whole frame since ``rst_n``, TINFO bit 18 (no
 dump) is 1 and TDUMP reads 0. A crossing's record has bits 17 and 18 at 0.
 
@@ -214,10 +214,10 @@ the access is done, with the read data on ``reg_rdata``. The master then
 lowers ``reg_req``, and the port lowers ``reg_ack``. The next request may
 start once ``reg_ack`` is 0. ``reg_rdata`` is valid while ``reg_ack`` is 1.
 
-Both ``reg_req`` and the acknowledge pass two-stage synchronizers, so
-``reg_ack`` rises 4 to 6 ``reg_clk`` cycles after ``reg_req``, depending on
-the phase of the clocks and on the address (a ring read takes a cycle
-more). A FREEZE write takes up to one cycle more, since the core
+Both ``reg_req`` and the acknowledge pass two-stage synchronizers.
+Counted from the ``reg_clk`` edge at which the master raises ``reg_req`` to
+the edge at which ``reg_ack`` rises, every access takes 4 cycles, a ring
+read included. A FREEZE write can take one cycle more, since the core
 acknowledges it 8 ``clk`` cycles later than other writes. The testbench
 allows 16.
 
@@ -267,7 +267,7 @@ An address from 0x8000 selects slice ``addr[14:13]``, ring word
 ``addr[12:2]`` and 32-bit lane ``addr[1:0]`` (lane 0 is bits 31:0). Ring
 words 0 to 2039 are the ring. Word 2040 holds the valid bits: bit 32s + k,
 for sub-band s and slot k (0 to 29), is 1 when slot k holds a whole frame of
-sub-band s, so lane s holds sub-band s and its bits 31:30 read 0. Words 2041 to 2047 read as 0.
+sub-band s written since the last reset or re-arm, so lane s holds sub-band s and its bits 31:30 read 0. Words 2041 to 2047 read as 0.
 
 Ring word ``68k + 17s + w`` holds slot k (dump number mod 30), sub-band s,
 word w. Words w = 0 to 15 hold data words 8w to 8w+7 of the frame, data word
@@ -370,6 +370,11 @@ an evaluation or scatter               or delay computed after the write's
                                        so software writes them between
                                        dumps or while the trigger is
                                        disabled.
+write of RSHIFT or PSHIFT while        Each data word of a frame and each
+frames or snapshots are requantized    band of a snapshot takes the old or
+                                       the new shift. Which one is free, so
+                                       software writes them between dumps,
+                                       as for THRESHOLD.
 register access during ``rst_n``       Not acknowledged until the core is out
                                        of reset, then served. An access whose
                                        acknowledge was already given
@@ -381,7 +386,9 @@ register access during ``rst_n``       Not acknowledged until the core is out
 register access during ``reg_rst_n``   The request is ignored. A request
                                        that was in flight is dropped and
                                        ``reg_ack`` stays 0, so the master
-                                       starts it again after the reset.
+                                       starts it again after the reset. A
+                                       request still held when the port
+                                       leaves reset is served then.
 register access in the first cycle     Served normally.
 after either reset ends
 stream beat in the first cycle after   Taken when ``smpK_ready`` is 1, which

@@ -223,19 +223,24 @@ cycle after its read, so a read never meets a pending write.
 The shortest dump is therefore 24 blocks (18,432 cycles at ``TILE_COLS`` =
 8). That is the worst case: the scatter takes two cycles per word of every
 non-empty band, and a slice drops a snapshot, flagged as an overrun, only
-when it closes a dump while its previous snapshot is still unsent. A slice
-holds one unsent snapshot and the engine takes dump t only once every slice
-offers a snapshot, so a slice that runs more than a dump ahead of the others
-overruns too. Bands with zero power add nothing and are skipped like empty
-ones. Dump numbers are compared modulo 2^16 (newer means a positive 16-bit
-difference).
+when it closes a dump while its previous snapshot is still unsent. The
+engine takes a slice's snapshot of dump t once it has evaluated dump t-1,
+without waiting for the other slices, so a slice overruns when it closes a
+dump before the engine has evaluated the dump two before it. After a jump
+of J dump numbers the engine evaluates the numbers in between, about 140
+cycles each, during the second dump after the jump, so J times 140 cycles
+must fit in that dump as well. Bands with zero power add nothing and are
+skipped like empty ones. Dump numbers are compared modulo 2^16 (newer means
+a positive 16-bit difference).
 
 The engine processes dump numbers in order. After reset it starts at the
 newest dump among the four slices' first snapshots, the first dump that all
 four received in full, and drops older snapshots. For dump t it scatters the
 snapshot of each slice whose next snapshot is dump t (a slice whose next
 snapshot is newer contributes nothing to t, and an older one is dropped).
-Empty bands are skipped.
+Empty bands are skipped. A snapshot older than the dump that the engine is
+at is dropped as soon as it arrives, also while that dump waits for its
+evaluation.
 
 Trigger and freeze
 ~~~~~~~~~~~~~~~~~~
@@ -243,7 +248,10 @@ Trigger and freeze
 Dump t is evaluated once its scatter is done and the rings hold it: every
 slice reports dump t written, or every slice already offers a newer
 snapshot, or the rings are frozen. This waits for the last sub-band's first
-block of the next dump, so the frozen rings hold the dump that crossed.
+block of the next dump, so the frozen rings hold the dump that crossed in
+every sub-band that receives a block in the next dump. A sub-band that
+receives none writes that frame only with its next block, which can come
+after the freeze.
 
 For each group g (0 to 7) the engine reads slot t, word
 ``8 (t mod 32) + g``, once for every pair p (0 to 7) of its trials, in step
@@ -257,6 +265,7 @@ is compared with its own threshold (a crossing is a sum greater than
 THRESHOLD[w-1]), and the sums of widths 1 to 7 are written back. The slot
 word is written with zeros in the cycle after the group's last read. A boxcar
 of width w is compared only once w dumps have been evaluated since reset,
+counting the dump being evaluated,
 and only while the trigger is enabled.
 
 A crossing drives ``trig_out`` and the freeze of all four rings exactly 6

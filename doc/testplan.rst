@@ -224,9 +224,10 @@ each. Cycles are ``clk`` cycles at 735 ps.
      - R8
      - 8,000
 
-The slices are kept in step in every run. A slice holds one unsent
-snapshot, so a slice that gets far ahead of the others overruns by design,
-and that case is left to the short dump run.
+The slices are kept in step in every run. A slice overruns when it closes
+a dump before the engine has evaluated the dump two before it, so a slice
+that gets far ahead of the others overruns by design, and that case is left
+to the short dump run.
 
 Model readings
 --------------
