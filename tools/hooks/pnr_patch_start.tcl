@@ -1,4 +1,4 @@
 # The patched layout is routed but for the new nets, so setup repair changes only the cells of failing
 # paths, and no repair moves a cell that stood before the patch.
-set freeze_setup_options {-skip_cell_moves -few_cells}
-set freeze_hold_options {-skip_cell_moves -hold_missed_only}
+set patch_setup_options {-skip_cell_moves -few_cells}
+set patch_hold_options {-skip_cell_moves -hold_missed_only}
