@@ -73,7 +73,8 @@
    "+test=noise +verilator+rand+reset+2 +verilator+seed+7",
    "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
    "+test=ringdepth",
-   "+test=stalls +seed=3"
+   "+test=stalls +seed=3",
+   "+test=dumprepeat"
   ]
  },
  "spec": "doc/spec.rst",

@@ -429,8 +429,8 @@ of the released design before its patch was written.
        edges later, and ``pin_from_request`` that every rise follows a
        crossing or a FREEZE write three edges earlier. The failing run
        expects the pin a cycle early.
-     - ``make freeze-assertions`` (runs ``trigger``, ``freeze`` and
-       ``freezereset``) and ``make freeze-assertions-fail``.
+     - ``make freeze-assertions`` (runs ``trigger`` and ``freeze``) and
+       ``make freeze-assertions-fail``.
    * - F3
      - A crossing at dump 100, REARM, FREEZE, REARM: had re-arm cleared
        bit 17, TINFO would read as a crossing of width 0 at a dump where
@@ -450,10 +450,10 @@ of the released design before its patch was written.
        the interface states both outcomes cycle by cycle: a core reset
        undoes a FREEZE that was acknowledged and repeats one that was
        not; a register port reset leaves a performed FREEZE in place.
-     - Test ``freezereset``: each reset at its minimum length over every
-       ``reg_clk`` cycle of a FREEZE transfer, STATUS bit 0 and
-       ``trig_out`` against the model, and a FREEZE in the first cycle
-       after each reset.
+     - The reset sweep of test ``freeze``: each reset at its minimum
+       length over every ``reg_clk`` cycle of a FREEZE transfer, STATUS
+       bit 0 and ``trig_out`` against the model, and a FREEZE in the first
+       cycle after each reset.
    * - F5
      - On the released revisions 0x000A is unlisted, so a FREEZE there is
        acknowledged and ignored, and software cannot tell the parts apart.

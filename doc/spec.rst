@@ -183,8 +183,9 @@ dump is seen when the first product of its first block reaches the store,
 about 520 cycles after the block's last beat at full rate, not when its
 header is taken. A header with the dump start bit and the current dump
 number closes a snapshot under that same number while the sub-bands go on
-adding, and the engine drops that second snapshot as older once it has
-evaluated the dump. The top
+adding, and the engine drops that second snapshot as soon as it arrives,
+since it has taken the slice's first snapshot of that dump (Dedispersion
+engine). The top
 gets exactly 256 bands for every dump. A snapshot that finds the previous one
 still unsent (its 64th beat not yet taken) is dropped and flagged as an
 overrun. Closing reads the 64 sums into the snapshot one per cycle, which
@@ -238,8 +239,10 @@ newest dump among the four slices' first snapshots, the first dump that all
 four received in full, and drops older snapshots. For dump t it scatters the
 snapshot of each slice whose next snapshot is dump t (a slice whose next
 snapshot is newer contributes nothing to t, and an older one is dropped).
-Empty bands are skipped. A snapshot older than the dump that the engine is
-at is dropped as soon as it arrives, also while that dump waits for its
+Empty bands are skipped. Once the engine has taken a slice's snapshot of
+dump t, or the slice has offered a newer one, the slice is done with t. A
+snapshot that is older than t, or of dump t from a slice that is done with
+it, is dropped as soon as it arrives, also while dump t waits for its
 evaluation.
 
 Trigger and freeze
@@ -496,8 +499,8 @@ Function
   compare of the four reports is timed over those three cycles
   (``xeng_top_freeze.sdc``), and the assertion ``reports_steady`` checks
   that the reports are steady in the three cycles before each capture, in
-  the trigger, ``freeze`` and ``freezereset`` runs of the testbench with
-  the assertions on (``make freeze-assertions``).
+  the trigger and ``freeze`` runs of the testbench with the assertions on
+  (``make freeze-assertions``).
 - The access sequence counts eight cycles after a FREEZE write before it is
   done, so the core's acknowledge rises at W+9 with the record.
 - The crossing's latency assertion (``pin_from_crossing``) holds for

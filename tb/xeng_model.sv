@@ -670,6 +670,11 @@ package xeng_model;
                             scatter(k, slices[k].snapshots.pop_front());
                     scattered = 1;
                 end
+                // Every slice is done with the dump once it is scattered, so a later snapshot of that dump, like an
+                // older one, is dropped at once and never waits for the evaluation.
+                for (int k = 0; k < SLICES; k++)
+                    while (slices[k].snapshots.size() > 0 && !older(next_dump, slices[k].snapshots[0].dump))
+                        void'(slices[k].snapshots.pop_front());
                 if (!evaluation_ready())
                     return;
                 evaluate();
@@ -683,7 +688,6 @@ package xeng_model;
             bit all_newer = 1;
             if (frozen)
                 return 1;
-            // A restarted dump leaves a second snapshot of the same number, which is not newer.
             for (int k = 0; k < SLICES; k++) begin
                 all_written &= slices[k].ring_holds(next_dump);
                 all_newer &= (slices[k].snapshots.size() > 0) && older(next_dump, slices[k].snapshots[0].dump);

@@ -1766,9 +1766,75 @@ module xeng_tb;
         check_ring_dump(first + 16'(target - 4));
     endtask
 
+    // REPEATED DUMP NUMBERS
+    // Block j of one slice's dump goes to sub-band (offset + j) mod subbands.
+    function automatic void add_blocks(int k, bit [15:0] dump, int count, int subbands, bit start, int index, int offset = 0);
+        for (int j = 0; j < count; j++)
+            void'(stim.add_block(k, stim.free_band(k, (offset + j) % subbands), dump, start && j == 0, SAMPLES_FULL, index));
+    endfunction
+
+    // The plan itself must bring the model to the engine state under test, so that the model cannot follow a stall.
+    function automatic void expect_engine(int evaluated, bit [15:0] next, bit [31:0] status, string what);
+        if (model.evaluated != 16'(evaluated) || model.next_dump != next || model.status(1) != status)
+            fail($sformatf("%s the model has %0d dumps evaluated, next %0d and STATUS %h, where the plan gives %0d, %0d and %h",
+                           what, model.evaluated, model.next_dump, model.status(1), evaluated, next, status));
+    endfunction
+
+    task automatic test_dump_repeat();
+        bit [15:0] first = 16'($urandom);
+        int count = 3 * xeng_pkg::TILE_COLS;
+
+        // Sub-band 3 stays empty up to dump 7, so no ring reports a dump whole and each evaluation waits until
+        // every slice offers a newer snapshot. A second snapshot of the engine's own dump, which arrives after
+        // that slice's first was scattered, must be dropped at once, or the engine waits for ever.
+        write_register(REG_RSHIFT, 6);
+        write_register(REG_PSHIFT, 10);
+        for (int n = 0; n < 8; n++)
+            set_coeff($urandom_range(ALL_BANDS - 1), $urandom_range(255));
+        for (int k = 0; k < SLICES; k++) begin
+            // dump 1 restarted under its own number, then three dumps of the shortest length
+            add_blocks(k, first, 3, 3, 1, 0);
+            add_blocks(k, first + 1, 3, 3, 1, 1);
+            add_blocks(k, first + 1, 3, 3, 1, 1);
+            for (int i = 2; i <= 4; i++)
+                add_blocks(k, first + 16'(i), count, 3, 1, i);
+
+            // dump 5 comes back after a block of dump 4
+            add_blocks(k, first + 5, 3, 3, 1, 5);
+            add_blocks(k, first + 4, 1, 3, 0, 5);
+            add_blocks(k, first + 5, 2, 3, 0, 5, 1);
+            add_blocks(k, first + 6, 3, 3, 1, 6);
+            add_blocks(k, first + 7, 3, 3, 1, 7);
+
+            // dump 9 restarted with every sub-band, so the rings report each dump
+            for (int i = 8; i <= 10; i++) begin
+                stim.add_dump(k, first + 16'(i), 4, SAMPLES_FULL, i);
+                if (i == 9)
+                    stim.add_dump(k, first + 16'(i), 4, SAMPLES_FULL, i);
+            end
+        end
+        arm_noise();
+
+        send(0, 4);
+        settle();
+        expect_engine(3, first + 3, 32'h0000_0002, "after the restarted dump");
+        send(5, 7);
+        settle();
+        expect_engine(6, first + 6, 32'h0000_000A, "after the dump that came back");
+        send(8, 10);
+        settle();
+        expect_engine(10, first + 10, 32'h0000_000A, "after the restart with every sub-band");
+        if (trig_rises != 0)
+            fail("the trigger fired on noise");
+        check_record();
+        check_valid_bits();
+        check_ring_dump(first + 5);
+    endtask
+
     // TEST PROCESSES
     // Each test runs in a process of its own, which keeps the generated code of any one process small.
-    localparam string TEST_NAMES[10] = '{"workload", "registers", "backpressure", "gap", "trigger", "shortdump", "noise", "resets", "ringdepth", "stalls"};
+    localparam string TEST_NAMES[11] = '{"workload", "registers", "backpressure", "gap", "trigger", "shortdump", "noise", "resets", "ringdepth", "stalls",
+                                         "dumprepeat"};
     int running = 0;
     bit finished = 0;
 
@@ -1829,6 +1895,12 @@ module xeng_tb;
     initial begin
         wait (running == 10);
         test_stalls();
+        finished = 1;
+    end
+
+    initial begin
+        wait (running == 11);
+        test_dump_repeat();
         finished = 1;
     end
 

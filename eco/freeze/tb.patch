@@ -1,5 +1,5 @@
 diff --git a/tb/xeng_model.sv b/tb/xeng_model.sv
-index 3d356ff..47b242f 100644
+index 1a09585..7d8a783 100644
 --- a/tb/xeng_model.sv
 +++ b/tb/xeng_model.sv
 @@ -32,11 +32,14 @@ package xeng_model;
@@ -144,7 +144,7 @@ index 3d356ff..47b242f 100644
                  default: ;
              endcase
              if (address >= REG_THRESHOLD && address < REG_THRESHOLD + WIDTHS)
-@@ -691,6 +762,43 @@ package xeng_model;
+@@ -695,6 +766,43 @@ package xeng_model;
              return all_written || all_newer;
          endfunction
  
@@ -188,7 +188,7 @@ index 3d356ff..47b242f 100644
          function void scatter(int k, snapshot snap);
              for (int band = 0; band < BANDS; band++) begin
                  int b = BANDS * k + band;
-@@ -724,6 +832,8 @@ package xeng_model;
+@@ -728,6 +836,8 @@ package xeng_model;
                          frozen = 1;
                          freezes++;
                          record_valid = 1;
@@ -198,7 +198,7 @@ index 3d356ff..47b242f 100644
                          record_trial = 7'(trial);
                          record_width = 4'(w);
 diff --git a/tb/xeng_tb.sv b/tb/xeng_tb.sv
-index ed5c167..5ce024b 100644
+index ada6097..942ef89 100644
 --- a/tb/xeng_tb.sv
 +++ b/tb/xeng_tb.sv
 @@ -11,6 +11,8 @@ module xeng_tb;
@@ -391,8 +391,8 @@ index ed5c167..5ce024b 100644
                                     16'h0020, 16'h0040, 16'h0080, 16'h00FF, 16'h0200, 16'h0201, 16'h0310, 16'h0400,
                                     16'h0800, 16'h1000, 16'h1010, 16'h2000, 16'h2100, 16'h4000, 16'h4001, 16'h7FFF};
          bit [15:0] first = 16'($urandom);
-@@ -1766,9 +1838,668 @@ module xeng_tb;
-         check_ring_dump(first + 16'(target - 4));
+@@ -1831,10 +1903,668 @@ module xeng_tb;
+         check_ring_dump(first + 5);
      endtask
  
 +    // FORCED FREEZE
@@ -1055,24 +1055,31 @@ index ed5c167..5ce024b 100644
 +
      // TEST PROCESSES
      // Each test runs in a process of its own, which keeps the generated code of any one process small.
--    localparam string TEST_NAMES[10] = '{"workload", "registers", "backpressure", "gap", "trigger", "shortdump", "noise", "resets", "ringdepth", "stalls"};
-+    localparam string TEST_NAMES[12] = '{"workload", "registers", "backpressure", "gap", "trigger", "shortdump", "noise", "resets",
-+                                         "ringdepth", "stalls", "freeze", "freezereset"};
+-    localparam string TEST_NAMES[11] = '{"workload", "registers", "backpressure", "gap", "trigger", "shortdump", "noise", "resets", "ringdepth", "stalls",
+-                                         "dumprepeat"};
++    localparam string TEST_NAMES[13] = '{"workload", "registers", "backpressure", "gap", "trigger", "shortdump", "noise", "resets",
++                                         "ringdepth", "stalls", "dumprepeat", "freeze", "freezereset"};
      int running = 0;
      bit finished = 0;
  
-@@ -1832,6 +2563,18 @@ module xeng_tb;
+@@ -1904,6 +2634,24 @@ module xeng_tb;
          finished = 1;
      end
  
++    // The freeze run goes on into the reset sweep, which can also run alone as freezereset. Both resets and a
++    // new stimulus first put the bench back as it is after power-up, since the sweep measures its FREEZEs on
++    // running rings with the trigger registers at their reset values.
 +    initial begin
-+        wait (running == 11);
++        wait (running == 12);
 +        test_freeze();
-+        finished = 1;
++        core_reset_pulse(16);
++        reg_reset_pulse(16);
++        stim = new;
++        running = 13;
 +    end
 +
 +    initial begin
-+        wait (running == 12);
++        wait (running == 13);
 +        test_freeze_resets();
 +        finished = 1;
 +    end
@@ -1080,7 +1087,7 @@ index ed5c167..5ce024b 100644
      // MAIN
      initial begin
          $timeformat(-9, 2, " ns", 0);
-@@ -1867,6 +2610,15 @@ module xeng_tb;
+@@ -1939,6 +2687,15 @@ module xeng_tb;
          freezes_seen = 0;
          freeze_cycle = 0;
          rearm_pending = 0;
