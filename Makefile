@@ -19,6 +19,26 @@ COMMON_RTL = $(call packages_first,$(wildcard rtl/common/*.sv))
 SLICE_RTL = $(COMMON_RTL) $(call packages_first,$(wildcard rtl/slice/*.sv))
 TOP_RTL = $(SLICE_RTL) $(call packages_first,$(wildcard rtl/top/*.sv))
 
+# RELEASED RTL
+# Every revision's layout was built from the RTL as released, which is rtl/ without the engine mend of
+# eco/engine. The top's layout stages read a copy of it with the mend taken back, and each revision's mend
+# round patches the mend into its routed top (flow/engine.mk).
+RELEASED_DIR = build/released
+ENGINE_PATCH = eco/engine/rtl.patch
+RELEASED_TOP_RTL = $(addprefix $(RELEASED_DIR)/,$(TOP_RTL))
+
+$(RELEASED_DIR)/sources.inputs: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(ENGINE_PATCH),)
+
+# The patch must come off exactly, without fuzz.
+$(RELEASED_DIR)/sources.done: $(RELEASED_DIR)/sources.inputs
+	@rm -rf $(RELEASED_DIR)/rtl
+	@cp -r rtl $(RELEASED_DIR)/
+	patch --quiet --reverse --fuzz=0 --no-backup-if-mismatch -d $(RELEASED_DIR) -p1 < $(ENGINE_PATCH)
+	@touch $@
+
+$(RELEASED_TOP_RTL): $(RELEASED_DIR)/sources.done ;
+
 # LEVELS
 LEVELS = xeng_slice xeng_top
 
@@ -28,6 +48,10 @@ ECO_PERIOD ?= 709
 ECO_STAGE ?= eco709
 SPEED_PERIOD ?= 690
 SPEED_STAGE ?= eco690
+# Each revision's top layout is the engine mend's round on that revision's routed top (flow/engine.mk).
+BASE_TOP_STAGE = mend735
+ECO_TOP_STAGE = mend709
+SPEED_TOP_STAGE = mend690
 # The forced freeze revision patches the ECO revision's top at 709 ps.
 FREEZE_STAGE ?= freeze709
 xeng_slice_RTL = $(SLICE_RTL)
@@ -35,7 +59,7 @@ xeng_slice_MEMORIES = fakeram_256x64 fakeram_256x128
 xeng_slice_BLACKBOXES =
 xeng_slice_CLOCKS = clk
 xeng_slice_SHORT = slice
-xeng_top_RTL = $(TOP_RTL)
+xeng_top_RTL = $(RELEASED_TOP_RTL)
 xeng_top_MEMORIES = fakeram7_256x256
 xeng_top_BLACKBOXES = xeng_slice
 xeng_top_CLOCKS = clk reg_clk
@@ -63,7 +87,7 @@ endef
 
 # SYNTHESIS
 define synthesis_rules
-build/$(1)/synth.inputs: FORCE
+build/$(1)/synth.inputs: FORCE $$($(1)_RTL)
 	$$(call stamp,$$@,$$($(1)_RTL) flow/constraints/$(1).sdc tools/synth.tcl,$$(filter-out $$(THREADS),$$(SYNTH)) $$(SYNTH_PERIOD) $$($(1)_MEMORIES) $$($(1)_BLACKBOXES))
 
 build/$(1)/synth.v: build/$(1)/synth.inputs
@@ -79,6 +103,21 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 synth: synth-slice synth-top
+
+# $(call top_synthesis,DIR,RTL,NAME,INPUTS) synthesizes the top from the files RTL into DIR/xeng_top with
+# the released top's script and settings, once INPUTS, which write RTL, are made.
+define top_synthesis
+$(1)/xeng_top/synth.inputs: FORCE $(4)
+	$$(call stamp,$$@,$(2) flow/constraints/xeng_top.sdc tools/synth.tcl,$$(filter-out $$(THREADS),$$(SYNTH)) $$(SYNTH_PERIOD) $$(xeng_top_MEMORIES) $$(xeng_top_BLACKBOXES))
+
+$(1)/xeng_top/synth.v: $(1)/xeng_top/synth.inputs
+	@echo "synthesis of $(3) at $$(SYNTH_PERIOD) ps"
+	@$$(SYNTH) top xeng_top out $(1)/xeng_top rtl "$(2)" sdc flow/constraints/xeng_top.sdc \
+		memories "$$(xeng_top_MEMORIES)" blackboxes "$$(xeng_top_BLACKBOXES)" period $$(SYNTH_PERIOD) \
+		> $(1)/xeng_top/synth.log 2>&1 || { tail -30 $(1)/xeng_top/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(1)/xeng_top/synth.log
+	@$$(PYTHON) flow/checks/cell_mix.py $$@ --top xeng_top | tee $(1)/xeng_top/cell_mix.txt
+endef
 
 # EQUIVALENCE
 # EQUIV_NETLIST_<level> may name a placed netlist (build/<level>/place.v, written from its database) or a
@@ -203,7 +242,9 @@ FORCE:
 # must give it back after exactly its length in the layout's scan report. The top links the slice netlist,
 # and its chains 4k to 4k+3 take the lengths of the slice's chains 0 to 3.
 SCAN_DIR = build/scan
-scan_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/place.v)
+scan_last_xeng_slice = final
+scan_last_xeng_top = $(BASE_TOP_STAGE)
+scan_netlist = $(firstword $(wildcard build/$(1)/$(scan_last_$(1)).v) build/$(1)/place.v)
 scan_lengths = sed -n 's/^scan_in\[\([0-9]*\)\] -> .*: \([0-9]*\) flops.*/\1 \2/p' $(1)
 scan_flops = grep -cE '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_' $(1)
 
@@ -284,15 +325,17 @@ scan-shift-fail: $(SCAN_DIR)/xeng_slice.f $(SCAN_BAD)
 # session for each mode and corner. The block view times the top alone on the slice's timing models, as
 # its own sign-off does, beside it. Negative slack of the flat view must stand in the pending list.
 FLAT_DIR ?= build/flat
-FLAT_STAGE ?= final
+FLAT_SLICE_STAGE ?= final
+FLAT_TOP_STAGE ?= $(BASE_TOP_STAGE)
 FLAT_VIEWS ?= build/xeng_slice/views
 FLAT_PERIOD ?= 735
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
-flat_inputs = $(foreach level,$(LEVELS),build/$(level)/$(FLAT_STAGE).v build/$(level)/$(FLAT_STAGE).spef) \
+flat_inputs = build/xeng_slice/$(FLAT_SLICE_STAGE).v build/xeng_slice/$(FLAT_SLICE_STAGE).spef \
+	build/xeng_top/$(FLAT_TOP_STAGE).v build/xeng_top/$(FLAT_TOP_STAGE).spef \
 	$(foreach corner,$(FLAT_CORNERS),$(FLAT_VIEWS)/xeng_slice_$(corner).lib)
-flat_env = FLAT_SLICE_NETLIST=build/xeng_slice/$(FLAT_STAGE).v FLAT_TOP_NETLIST=build/xeng_top/$(FLAT_STAGE).v \
-	FLAT_SLICE_SPEF=build/xeng_slice/$(FLAT_STAGE).spef FLAT_TOP_SPEF=build/xeng_top/$(FLAT_STAGE).spef \
+flat_env = FLAT_SLICE_NETLIST=build/xeng_slice/$(FLAT_SLICE_STAGE).v FLAT_TOP_NETLIST=build/xeng_top/$(FLAT_TOP_STAGE).v \
+	FLAT_SLICE_SPEF=build/xeng_slice/$(FLAT_SLICE_STAGE).spef FLAT_TOP_SPEF=build/xeng_top/$(FLAT_TOP_STAGE).spef \
 	CLK_PERIOD=$(FLAT_PERIOD)
 
 .PHONY: flat-timing flat-timing-fail flat-timing-eco flat-timing-eco690
@@ -301,11 +344,13 @@ flat_env = FLAT_SLICE_NETLIST=build/xeng_slice/$(FLAT_STAGE).v FLAT_TOP_NETLIST=
 # options to an inner make, so KEEP_OLD carries them (make signoff sets it for its check steps).
 KEEP_OLD ?=
 flat-timing-eco:
-	@$(MAKE) --no-print-directory $(KEEP_OLD) flat-timing FLAT_STAGE=$(ECO_STAGE) FLAT_VIEWS=build/xeng_slice/views_$(ECO_STAGE) \
+	@$(MAKE) --no-print-directory $(KEEP_OLD) flat-timing FLAT_SLICE_STAGE=$(ECO_STAGE) FLAT_TOP_STAGE=$(ECO_TOP_STAGE) \
+		FLAT_VIEWS=build/xeng_slice/views_$(ECO_STAGE) \
 		FLAT_PERIOD=$(ECO_PERIOD) FLAT_DIR=build/flat_$(ECO_STAGE)
 
 flat-timing-eco690:
-	@$(MAKE) --no-print-directory $(KEEP_OLD) flat-timing FLAT_STAGE=$(SPEED_STAGE) FLAT_VIEWS=build/xeng_slice/views_$(SPEED_STAGE) \
+	@$(MAKE) --no-print-directory $(KEEP_OLD) flat-timing FLAT_SLICE_STAGE=$(SPEED_STAGE) FLAT_TOP_STAGE=$(SPEED_TOP_STAGE) \
+		FLAT_VIEWS=build/xeng_slice/views_$(SPEED_STAGE) \
 		FLAT_PERIOD=$(SPEED_PERIOD) FLAT_DIR=build/flat_$(SPEED_STAGE)
 
 flat-timing: $(flat_inputs) flow/checks/flat_timing.tcl
@@ -343,14 +388,16 @@ flat-timing-fail: $(flat_inputs) flow/checks/flat_timing.tcl
 # command's own process whatever its job count (runs/freeze709.rst), so two top runs do not go side by
 # side. flow/signoff.sh records the memory in use over the whole run.
 SIGNOFF_SLICE_LAYOUTS ?= gds-slice views-slice eco-slice eco-revision-slice speed-revision-slice
-SIGNOFF_TOP_LAYOUTS ?= gds-top eco-top eco-revision-top speed-revision-top freeze-revision
+SIGNOFF_TOP_LAYOUTS ?= gds-top eco-top eco-revision-top speed-revision-top mend-revisions freeze-revision
 SIGNOFF_OWN ?= xcheck scan-shift flat-timing flat-timing-eco flat-timing-eco690 checks checks-eco checks-cells-routed \
-	checks-slack checks-slack-eco checks-slack-eco690 checks-route checks-ir checks-ir-eco checks-freeze
+	checks-slack checks-slack-eco checks-slack-eco690 checks-route checks-ir checks-ir-eco checks-freeze \
+	check-mend-except equiv-mend
 SIGNOFF_CONFIGS = $(LEVELS) $(addsuffix -eco,$(LEVELS)) $(addsuffix -$(SPEED_STAGE),$(LEVELS)) xeng_top-$(FREEZE_STAGE)
 signoff_configs = $(addprefix signoff-,$(1) $(1)-eco $(1)-$(SPEED_STAGE))
 signoff_kept = synth.v floorplan.odb grid.odb place.odb cts.odb groute.odb route.odb final.odb eco.odb final.gds \
 	$(ECO_STAGE)_1.odb $(ECO_STAGE)_1.gds $(ECO_STAGE).odb $(ECO_STAGE).gds $(SPEED_STAGE)_1.odb $(SPEED_STAGE).odb \
-	$(SPEED_STAGE).gds $(FREEZE_STAGE)_1.odb $(FREEZE_STAGE).odb $(FREEZE_STAGE).gds
+	$(SPEED_STAGE).gds $(foreach stage,$(MEND_STAGES),$(stage).odb $(stage).gds) $(FREEZE_STAGE)_1.odb \
+	$(FREEZE_STAGE).odb $(FREEZE_STAGE).gds
 signoff_keep = $(foreach level,$(LEVELS),$(foreach file,$(signoff_kept),-o build/$(level)/$(file)))
 
 .PHONY: signoff signoff-layouts signoff-layouts-slice signoff-layouts-top $(addprefix signoff-,$(SIGNOFF_CONFIGS))
@@ -371,6 +418,9 @@ signoff:
 
 # HAND-OFF
 include flow/handoff.mk
+
+# ENGINE MEND
+include flow/engine.mk
 
 # FORCED FREEZE REVISION
 include flow/freeze.mk

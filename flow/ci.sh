@@ -48,6 +48,8 @@ function_job=$!
 step synthesis make THREADS="$threads" synth
 step layout-slice make THREADS="$threads" layout-slice final-slice gds-slice views-slice
 step layout-top make THREADS="$threads" layout-top final-top gds-top
+# The base revision's top is the engine mend's round on the routed top, proved equal to rtl/.
+step mend-top make THREADS="$threads" build/xeng_top/mend735.gds engine-synth
 step slack make checks-slack
 step routing make checks-route
 step ir-drop make checks-ir
@@ -55,6 +57,8 @@ step early-slice make early-slice
 step early-top make early-top
 step equivalence make THREADS="$threads" equiv \
     EQUIV_NETLIST_xeng_slice=build/xeng_slice/final_proof.v EQUIV_NETLIST_xeng_top=build/xeng_top/final_proof.v
+step mend-equivalence make THREADS="$threads" build/engine/equiv_mend735.pass
+step mend-except make check-mend-except MEND_STAGES=mend735
 step layout-checks make checks
 step checks-on-bad-inputs make checks-fail
 step scan-shift make scan-shift

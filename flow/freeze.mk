@@ -65,16 +65,7 @@ freeze-xcheck: $(FREEZE_DESIGN) $(SIM_MEMORIES)
 # The same script and settings as the released top, on the patched copy.
 FREEZE_SYNTH = $(FREEZE_DIR)/xeng_top/synth.v
 
-$(FREEZE_DIR)/xeng_top/synth.inputs: FORCE $(FREEZE_DESIGN)
-	$(call stamp,$@,$(FREEZE_TOP_RTL) flow/constraints/xeng_top.sdc tools/synth.tcl,$(filter-out $(THREADS),$(SYNTH)) $(SYNTH_PERIOD) $(xeng_top_MEMORIES) $(xeng_top_BLACKBOXES))
-
-$(FREEZE_SYNTH): $(FREEZE_DIR)/xeng_top/synth.inputs
-	@echo "synthesis of the patched xeng_top at $(SYNTH_PERIOD) ps"
-	@$(SYNTH) top xeng_top out $(FREEZE_DIR)/xeng_top rtl "$(FREEZE_TOP_RTL)" sdc flow/constraints/xeng_top.sdc \
-		memories "$(xeng_top_MEMORIES)" blackboxes "$(xeng_top_BLACKBOXES)" period $(SYNTH_PERIOD) \
-		> $(FREEZE_DIR)/xeng_top/synth.log 2>&1 || { tail -30 $(FREEZE_DIR)/xeng_top/synth.log; exit 1; }
-	@grep -E 'FLOW-040|PROOF-001' $(FREEZE_DIR)/xeng_top/synth.log
-	@$(PYTHON) flow/checks/cell_mix.py $@ --top xeng_top | tee $(FREEZE_DIR)/xeng_top/cell_mix.txt
+$(eval $(call top_synthesis,$(FREEZE_DIR),$(FREEZE_TOP_RTL),the patched xeng_top,$(FREEZE_DESIGN)))
 
 freeze-synth: $(FREEZE_SYNTH)
 
@@ -98,9 +89,9 @@ $(FREEZE_PATCH): $(FREEZE_SYNTH) build/xeng_top/registers.tsv eco/freeze/points.
 		--liberty $(FREEZE_LIBERTY) --points eco/freeze/points.txt --out $@ > $(FREEZE_DIR)/patch.log
 	@head -1 $(FREEZE_DIR)/patch.log
 
-$(TOP_DIR)/$(FREEZE_FIRST).odb: $(TOP_DIR)/$(ECO_STAGE).odb $(TOP_DIR)/$(ECO_STAGE).spef $(FREEZE_PATCH) $(FREEZE_SDC) \
-  $(LAYOUT_DIR)/freeze.tcl $(top_eco_inputs)
-	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(call eco_env,$(FREEZE_FIRST),$(ECO_STAGE)) FREEZE_PATCH=$(FREEZE_PATCH) FREEZE_SDC=$(FREEZE_SDC),$(LAYOUT_DIR)/freeze.tcl,$(TOP_DIR)/$(FREEZE_FIRST).log)
+$(TOP_DIR)/$(FREEZE_FIRST).odb: $(TOP_DIR)/$(ECO_TOP_STAGE).odb $(TOP_DIR)/$(ECO_TOP_STAGE).spef $(FREEZE_PATCH) $(FREEZE_SDC) \
+  $(LAYOUT_DIR)/patch.tcl $(top_eco_inputs)
+	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(call eco_env,$(FREEZE_FIRST),$(ECO_TOP_STAGE)) PATCH_FILE=$(FREEZE_PATCH) EXTRA_SDC=$(FREEZE_SDC),$(LAYOUT_DIR)/patch.tcl,$(TOP_DIR)/$(FREEZE_FIRST).log)
 
 $(TOP_DIR)/$(FREEZE_STAGE).odb: $(TOP_DIR)/$(FREEZE_FIRST).odb $(TOP_DIR)/$(FREEZE_FIRST).spef $(FREEZE_SDC) $(top_eco_inputs)
 	$(call run_stage,$(top_env) SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(call eco_env,$(FREEZE_STAGE),$(FREEZE_FIRST)) EXTRA_SDC=$(FREEZE_SDC),$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(FREEZE_STAGE).log)
@@ -125,10 +116,10 @@ check-eco-rounds-freeze: $(TOP_DIR)/$(FREEZE_STAGE).odb check-frozen-except
 
 frozen_except = $(PYTHON) flow/freeze/frozen_except.py
 
-frozen-except: $(TOP_DIR)/$(ECO_STAGE).def $(TOP_DIR)/$(FREEZE_STAGE).def
+frozen-except: $(TOP_DIR)/$(ECO_TOP_STAGE).def $(TOP_DIR)/$(FREEZE_STAGE).def
 	$(frozen_except) $^ $(FREEZE_CONFIG)
 
-check-frozen-except: $(TOP_DIR)/$(ECO_STAGE).def $(TOP_DIR)/$(FREEZE_STAGE).def
+check-frozen-except: $(TOP_DIR)/$(ECO_TOP_STAGE).def $(TOP_DIR)/$(FREEZE_STAGE).def
 	$(frozen_except) --check $^ $(FREEZE_CONFIG)
 
 # The ECO revision's test layout against a copy with one more flop must fail.

@@ -11,18 +11,25 @@ HANDOFF_COMPARED = SS FF
 SIGNOFF_OUT ?= build/signoff
 HANDOFF_SCRIPTS := flow/handoff
 
-# Revision settings: layout stage, clk period, sign-off configuration and the levels' view folders.
-handoff_stage_base = final
+# Revision settings: the top's layout stage, clk period, sign-off configuration and the levels' view
+# folders. A level's own stage and configuration, where they are set, take the revision's place.
+handoff_stage_base = $(BASE_TOP_STAGE)
+handoff_stage_base_xeng_slice = final
+handoff_config_base_xeng_slice =
 handoff_period_base = $(CLK_PERIOD)
 handoff_config_base =
 handoff_slice_views_base = $(SLICE_VIEWS)
 handoff_top_views_base = $(TOP_DIR)/views
-handoff_stage_$(ECO_STAGE) = $(ECO_STAGE)
+handoff_stage_$(ECO_STAGE) = $(ECO_TOP_STAGE)
+handoff_stage_$(ECO_STAGE)_xeng_slice = $(ECO_STAGE)
+handoff_config_$(ECO_STAGE)_xeng_slice = -eco
 handoff_period_$(ECO_STAGE) = $(ECO_PERIOD)
 handoff_config_$(ECO_STAGE) = -eco
 handoff_slice_views_$(ECO_STAGE) = $(SLICE_ECO_VIEWS)
 handoff_top_views_$(ECO_STAGE) = $(TOP_DIR)/views_$(ECO_STAGE)
-handoff_stage_$(SPEED_STAGE) = $(SPEED_STAGE)
+handoff_stage_$(SPEED_STAGE) = $(SPEED_TOP_STAGE)
+handoff_stage_$(SPEED_STAGE)_xeng_slice = $(SPEED_STAGE)
+handoff_config_$(SPEED_STAGE)_xeng_slice = -$(SPEED_STAGE)
 handoff_period_$(SPEED_STAGE) = $(SPEED_PERIOD)
 handoff_config_$(SPEED_STAGE) = -$(SPEED_STAGE)
 handoff_slice_views_$(SPEED_STAGE) = $(SLICE_SPEED_VIEWS)

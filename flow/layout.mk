@@ -202,7 +202,7 @@ $(SLICE_ECO_PARASITICS)/parasitics/SS.spef: $(SLICE_DIR)/final.def $(SLICE_DIR)/
 
 $(TOP_ECO_PARASITICS)/parasitics/SS.spef: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(SLICE_DIR)/final.gds \
   $(SLICE_VIEWS)/xeng_slice_SS.lib $(SLICE_VIEWS)/xeng_slice_TT.lib $(SLICE_VIEWS)/xeng_slice_FF.lib
-	$(call signoff_parasitics,$(TOP_ECO_PARASITICS),$(SIGNOFF_DIR)/xeng_top.toml,$(TOP_DIR)/eco_parasitics.log)
+	$(call signoff_parasitics,$(TOP_ECO_PARASITICS),$(SIGNOFF_DIR)/xeng_top.toml -D stage=final,$(TOP_DIR)/eco_parasitics.log)
 
 $(SLICE_DIR)/$(ECO_STAGE).odb: $(SLICE_DIR)/final.odb $(SLICE_ECO_PARASITICS)/parasitics/SS.spef $(SLICE_SDC) \
   $(LAYOUT_DIR)/eco.tcl $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl $(slice_settings) $(call layout_hooks,eco)

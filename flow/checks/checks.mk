@@ -19,7 +19,7 @@ endef
 checks: checks-slice checks-top
 checks-slice: check-cells-slice check-cells-xeng_slice-final check-utilization-slice check-floorplan-slice \
 	check-scan-slice check-memory-vias-slice check-memory-supply-slice
-checks-top: check-cells-top check-cells-xeng_top-final check-channels-top check-floorplan-top check-scan-top \
+checks-top: check-cells-top check-cells-xeng_top-$(BASE_TOP_STAGE) check-channels-top check-floorplan-top check-scan-top \
 	check-memory-vias-top check-memory-supply-top check-bump-sources
 
 check-cells-slice: build/xeng_slice/synth.v $(xeng_slice_PLACED)
@@ -55,7 +55,7 @@ MEMORY_VIA_CLEARANCE = 0.08
 check-memory-vias-slice: build/xeng_slice/final.def
 	$(call layout_check,memory_vias,$<,memory_vias_slice,CHECK_CLEARANCE=$(MEMORY_VIA_CLEARANCE))
 
-check-memory-vias-top: build/xeng_top/final.def $(XENG_SLICE_LEF)
+check-memory-vias-top: build/xeng_top/$(BASE_TOP_STAGE).def $(XENG_SLICE_LEF)
 	$(call layout_check,memory_vias,$<,memory_vias_top,CHECK_LEFS="$(XENG_SLICE_LEF)" CHECK_CLEARANCE=$(MEMORY_VIA_CLEARANCE))
 
 # Supply vias left on each memory's M4 bars of each rail after those beside its pins are gone. A memory's
@@ -67,7 +67,7 @@ MEMORY_SUPPLY_MIN_VIAS = 180
 check-memory-supply-slice: build/xeng_slice/final.def
 	$(call layout_check,memory_supply,$<,memory_supply_slice,CHECK_MIN_VIAS=$(MEMORY_SUPPLY_MIN_VIAS))
 
-check-memory-supply-top: build/xeng_top/final.def $(XENG_SLICE_LEF)
+check-memory-supply-top: build/xeng_top/$(BASE_TOP_STAGE).def $(XENG_SLICE_LEF)
 	$(call layout_check,memory_supply,$<,memory_supply_top,CHECK_LEFS="$(XENG_SLICE_LEF)" CHECK_MIN_VIAS=$(MEMORY_SUPPLY_MIN_VIAS))
 
 # BAD INPUTS
@@ -75,7 +75,7 @@ check-memory-supply-top: build/xeng_top/final.def $(XENG_SLICE_LEF)
 FAILING_CHECKS = check-fail-cells check-fail-utilization check-fail-channels check-fail-floorplan \
 	check-fail-floorplan-top check-fail-scan check-fail-slack check-fail-route \
 	check-fail-gate-copies check-fail-ir check-fail-memory-vias check-fail-memory-supply check-fail-bump-sources \
-	check-fail-eco-rounds check-fail-frozen-except
+	check-fail-eco-rounds check-fail-frozen-except check-fail-mend-except
 .PHONY: $(FAILING_CHECKS)
 checks-fail: $(FAILING_CHECKS)
 
@@ -116,21 +116,25 @@ check-fail-memory-vias: build/xeng_slice/route.def
 ECO_SHARE = 3
 ECO_MOVE = 10
 ECO_ROUNDS_xeng_slice = $(ECO_STAGE)
-ECO_ROUNDS_xeng_top = $(ECO_STAGE)_1 $(ECO_STAGE)
+ECO_ROUNDS_xeng_top = $(ECO_STAGE)_1 $(ECO_STAGE) $(ECO_TOP_STAGE)
 SPEED_ROUNDS_xeng_slice = $(ECO_ROUNDS_xeng_slice) $(SPEED_STAGE)
-SPEED_ROUNDS_xeng_top = $(ECO_ROUNDS_xeng_top) $(TOP_SPEED_FIRST) $(SPEED_STAGE)
+SPEED_ROUNDS_xeng_top = $(ECO_STAGE)_1 $(ECO_STAGE) $(TOP_SPEED_FIRST) $(SPEED_STAGE) $(SPEED_TOP_STAGE)
 eco_rounds = $(PYTHON) flow/checks/eco_rounds.py --share $(ECO_SHARE) --move $(ECO_MOVE)
 eco_moves = $(PYTHON) flow/checks/eco_moves.py --move $(ECO_MOVE)
 
 .PHONY: checks-eco
 checks-eco: check-eco-rounds-xeng_slice check-eco-rounds-xeng_top check-eco-rounds-freeze
 
-check-eco-rounds-%: build/%/eco.odb build/%/$(ECO_STAGE).odb build/%/$(SPEED_STAGE).odb
-	$(eco_rounds) --level $* build/$*/eco.log
-	$(eco_rounds) --level $*-$(ECO_STAGE) $(foreach round,$(ECO_ROUNDS_$*),build/$*/$(round).log)
-	$(eco_rounds) --level $*-$(SPEED_STAGE) $(foreach round,$(SPEED_ROUNDS_$*),build/$*/$(round).log)
-	$(eco_moves) --level $*-$(ECO_STAGE) build/$*/final.def build/$*/$(ECO_STAGE).def
-	$(eco_moves) --level $*-$(SPEED_STAGE) build/$*/final.def build/$*/$(SPEED_STAGE).def
+define eco_rounds_rule
+check-eco-rounds-$(1): build/$(1)/eco.odb build/$(1)/$(3).odb build/$(1)/$(4).odb $(if $(2),build/$(1)/$(2).odb)
+	$$(eco_rounds) --level $(1) $$(foreach round,eco $(2),build/$(1)/$$(round).log)
+	$$(eco_rounds) --level $(1)-$(ECO_STAGE) $$(foreach round,$$(ECO_ROUNDS_$(1)),build/$(1)/$$(round).log)
+	$$(eco_rounds) --level $(1)-$(SPEED_STAGE) $$(foreach round,$$(SPEED_ROUNDS_$(1)),build/$(1)/$$(round).log)
+	$$(eco_moves) --level $(1)-$(ECO_STAGE) build/$(1)/final.def build/$(1)/$(3).def
+	$$(eco_moves) --level $(1)-$(SPEED_STAGE) build/$(1)/final.def build/$(1)/$(4).def
+endef
+$(eval $(call eco_rounds_rule,xeng_slice,,$(ECO_STAGE),$(SPEED_STAGE)))
+$(eval $(call eco_rounds_rule,xeng_top,$(BASE_TOP_STAGE),$(ECO_TOP_STAGE),$(SPEED_TOP_STAGE)))
 
 check-fail-eco-rounds:
 	$(call expect_failure,$(eco_rounds) --level wide tests/cases/eco_round_wide.log,fail_eco_rounds_wide)
@@ -141,13 +145,15 @@ check-fail-eco-rounds:
 # The specification's SLVT share is held on each revision's routed layout, the base revision's in the
 # landing checks too.
 .PHONY: checks-cells-routed
-checks-cells-routed: $(foreach level,$(LEVELS),$(foreach stage,final $(ECO_STAGE) $(SPEED_STAGE),check-cells-$(level)-$(stage)))
+ROUTED_STAGES_xeng_slice = final $(ECO_STAGE) $(SPEED_STAGE)
+ROUTED_STAGES_xeng_top = $(BASE_TOP_STAGE) $(ECO_TOP_STAGE) $(SPEED_TOP_STAGE)
+checks-cells-routed: $(foreach level,$(LEVELS),$(foreach stage,$(ROUTED_STAGES_$(level)),check-cells-$(level)-$(stage)))
 
 define routed_cells_rule
 check-cells-$(1)-$(2): build/$(1)/$(2).def
 	$$(PYTHON) flow/checks/cell_mix.py $$<
 endef
-$(foreach level,$(LEVELS),$(foreach stage,final $(ECO_STAGE) $(SPEED_STAGE),$(eval $(call routed_cells_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(ROUTED_STAGES_$(level)),$(eval $(call routed_cells_rule,$(level),$(stage)))))
 
 # The slice's routed layout with every VDD via of one accumulator memory taken out.
 check-fail-memory-supply: build/xeng_slice/final.def
@@ -163,7 +169,9 @@ check-fail-scan:
 # FLOW SLACK
 # Negative setup slack of a flow stage at the base clock must stand in signoff/pending.
 check-slack-%: build/%/place.log
-	$(PYTHON) flow/checks/flow_slack.py --level $* $(wildcard $(foreach stage,place cts groute route finish eco,build/$*/$(stage).log))
+	$(PYTHON) flow/checks/flow_slack.py --level $* $(wildcard $(foreach stage,place cts groute route finish eco $(BASE_TOP_STAGE),build/$*/$(stage).log))
+
+check-slack-xeng_top: build/xeng_top/$(BASE_TOP_STAGE).odb
 
 checks-slack: check-slack-xeng_slice check-slack-xeng_top
 
@@ -171,11 +179,15 @@ checks-slack: check-slack-xeng_slice check-slack-xeng_top
 checks-slack-eco: check-slack-eco-xeng_slice check-slack-eco-xeng_top
 checks-slack-eco690: check-slack-eco690-xeng_slice check-slack-eco690-xeng_top
 
-check-slack-eco-%: build/%/$(ECO_STAGE).odb
-	$(PYTHON) flow/checks/flow_slack.py --level $* --period $(ECO_PERIOD) build/$*/$(ECO_STAGE).log
+define revision_slack_rule
+check-slack-eco-$(1): build/$(1)/$(2).odb
+	$$(PYTHON) flow/checks/flow_slack.py --level $(1) --period $(ECO_PERIOD) build/$(1)/$(2).log
 
-check-slack-eco690-%: build/%/$(SPEED_STAGE).odb
-	$(PYTHON) flow/checks/flow_slack.py --level $* --period $(SPEED_PERIOD) build/$*/$(SPEED_STAGE).log
+check-slack-eco690-$(1): build/$(1)/$(3).odb
+	$$(PYTHON) flow/checks/flow_slack.py --level $(1) --period $(SPEED_PERIOD) build/$(1)/$(3).log
+endef
+$(eval $(call revision_slack_rule,xeng_slice,$(ECO_STAGE),$(SPEED_STAGE)))
+$(eval $(call revision_slack_rule,xeng_top,$(ECO_TOP_STAGE),$(SPEED_TOP_STAGE)))
 
 check-fail-slack:
 	$(call expect_failure,$(PYTHON) flow/checks/flow_slack.py --level xeng_top --pending tests/cases/pending_empty tests/cases/place_negative.log,check-fail-slack)
@@ -196,7 +208,9 @@ build/xeng_top/pin_order.txt: $(xeng_top_PLACED) flow/checks/pin_order.py
 # Router violations, unrouted nets and antenna violations of the last routing stage must be zero or
 # stand in signoff/pending.
 check-route-%: build/%/route.log
-	$(PYTHON) flow/checks/flow_route.py --level $* $(wildcard build/$*/route.log build/$*/finish.log)
+	$(PYTHON) flow/checks/flow_route.py --level $* $(wildcard build/$*/route.log build/$*/finish.log build/$*/$(BASE_TOP_STAGE).log)
+
+check-route-xeng_top: build/xeng_top/$(BASE_TOP_STAGE).odb
 
 checks-route: check-route-xeng_slice check-route-xeng_top
 
@@ -219,19 +233,24 @@ IR_LIMIT_xeng_top = 2.0
 
 checks-ir: check-ir-xeng_slice check-ir-xeng_top
 
-check-ir-%: build/%/final.odb
-	$(PYTHON) flow/checks/flow_ir.py --level $* --limit $(IR_LIMIT_$*) build/$*/finish.log
+check-ir-xeng_slice: build/xeng_slice/final.odb
+	$(PYTHON) flow/checks/flow_ir.py --level xeng_slice --limit $(IR_LIMIT_xeng_slice) build/xeng_slice/finish.log
+
+check-ir-xeng_top: build/xeng_top/$(BASE_TOP_STAGE).odb
+	$(PYTHON) flow/checks/flow_ir.py --level xeng_top --limit $(IR_LIMIT_xeng_top) build/xeng_top/$(BASE_TOP_STAGE).log
 
 # Each ECO revision's last round analyses the drop of its own layout at its own clock, with the slice's
 # power from the slice's views of the same revision.
 .PHONY: checks-ir-eco
-checks-ir-eco: $(foreach level,$(LEVELS),$(foreach stage,$(ECO_STAGE) $(SPEED_STAGE),check-ir-$(level)-$(stage)))
+checks-ir-eco: check-ir-xeng_slice-$(ECO_STAGE) check-ir-xeng_slice-$(SPEED_STAGE) check-ir-xeng_top-$(ECO_TOP_STAGE) \
+	check-ir-xeng_top-$(SPEED_TOP_STAGE)
 
 define revision_ir_rule
 check-ir-$(1)-$(2): build/$(1)/$(2).odb
 	$$(PYTHON) flow/checks/flow_ir.py --level $(1)-$(2) --limit $$(IR_LIMIT_$(1)) build/$(1)/$(2).log
 endef
-$(foreach level,$(LEVELS),$(foreach stage,$(ECO_STAGE) $(SPEED_STAGE),$(eval $(call revision_ir_rule,$(level),$(stage)))))
+$(foreach stage,$(ECO_STAGE) $(SPEED_STAGE),$(eval $(call revision_ir_rule,xeng_slice,$(stage))))
+$(foreach stage,$(ECO_TOP_STAGE) $(SPEED_TOP_STAGE),$(eval $(call revision_ir_rule,xeng_top,$(stage))))
 
 check-fail-ir:
 	$(call expect_failure,$(PYTHON) flow/checks/flow_ir.py --level xeng_top --limit 2.0 tests/cases/ir_high.log,check-fail-ir)
@@ -240,19 +259,19 @@ check-fail-ir:
 # Sign-off's drop check is fed where the bumps that the finish stage placed meet the M9 straps, in both top
 # configurations, each 16 um pad as boxes along its strap. bump-sources writes them into the marked block of
 # each configuration, and check-bump-sources compares that block with the layout.
-BUMP_FILES = build/xeng_top/reports/final_bumps_VDD.loc build/xeng_top/reports/final_bumps_VSS.loc
+BUMP_FILES = build/xeng_top/reports/$(BASE_TOP_STAGE)_bumps_VDD.loc build/xeng_top/reports/$(BASE_TOP_STAGE)_bumps_VSS.loc
 BUMP_CONFIGS = $(SIGNOFF_DIR)/xeng_top.toml $(SIGNOFF_DIR)/xeng_top-eco.toml $(SIGNOFF_DIR)/xeng_top-eco690.toml \
 	$(SIGNOFF_DIR)/xeng_top-freeze709.toml
 bump_sources = $(PYTHON) flow/checks/bump_sources.py --settings flow/layout/xeng_top.tcl
 
 .PHONY: bump-sources check-bump-sources check-fail-bump-sources
-$(BUMP_FILES): build/xeng_top/final.odb ;
+$(BUMP_FILES): build/xeng_top/$(BASE_TOP_STAGE).odb ;
 
-bump-sources: $(BUMP_FILES) build/xeng_top/final.def
-	$(bump_sources) --def build/xeng_top/final.def $(addprefix --bumps ,$(BUMP_FILES)) $(BUMP_CONFIGS)
+bump-sources: $(BUMP_FILES) build/xeng_top/$(BASE_TOP_STAGE).def
+	$(bump_sources) --def build/xeng_top/$(BASE_TOP_STAGE).def $(addprefix --bumps ,$(BUMP_FILES)) $(BUMP_CONFIGS)
 
-check-bump-sources: $(BUMP_FILES) build/xeng_top/final.def
-	$(bump_sources) --check --def build/xeng_top/final.def $(addprefix --bumps ,$(BUMP_FILES)) $(BUMP_CONFIGS)
+check-bump-sources: $(BUMP_FILES) build/xeng_top/$(BASE_TOP_STAGE).def
+	$(bump_sources) --check --def build/xeng_top/$(BASE_TOP_STAGE).def $(addprefix --bumps ,$(BUMP_FILES)) $(BUMP_CONFIGS)
 
 check-fail-bump-sources:
 	$(call expect_failure,$(bump_sources) --check --def tests/cases/bump_straps.def --bumps tests/cases/bumps_VDD.loc \

@@ -1,17 +1,23 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/round.tcl
+source [file dirname [info script]]/memory_vias.tcl
+if {$level eq "xeng_top"} {
+  source [file dirname [info script]]/top_grid.tcl
+}
 set ::clock_tree_built 1
 set eco_from $::env(ECO_FROM)
 set eco_stage $::env(ECO_STAGE)
 set eco_period $::env(CLK_PERIOD)
-# The revision's own constraints come on top of the level's, each time those are read.
-proc read_freeze_constraints {} {
-  read_sdc $::env(FREEZE_SDC)
+# A revision's own constraints (EXTRA_SDC) come on top of the level's, each time those are read.
+proc read_extra_constraints {} {
+  foreach sdc [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : {}}] {
+    read_sdc $sdc
+  }
 }
 
 read_stage $eco_from
-read_freeze_constraints
+read_extra_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build_dir/reports
@@ -21,13 +27,26 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/$eco_from.spef
 }
 refresh_port_budgets
-read_freeze_constraints
+read_extra_constraints
 report_timing_at ${eco_stage}_before $eco_period
 report_hold ${eco_stage}_before
 
 # BASELINE
 remove_fillers
 set before [round_baseline]
+
+# GRID
+# A round with a mesh pitch of its own builds the top's grid again with it, before the patch, and takes
+# off the supply vias beside memory pins again, as the finishing stage does. The router then sees the new
+# straps.
+if {[info exists ${eco_stage}_mesh_pitch]} {
+  pdngen -ripup
+  build_top_grid [set ${eco_stage}_mesh_pitch]
+  remove_memory_pin_vias $memory_masters 0.08
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $reports/${eco_stage}_grid_$net.rpt
+  }
+}
 
 # Cells whose outputs drive nothing before the patch are not the patch's to remove.
 proc is_dead {inst} {
@@ -95,13 +114,13 @@ proc patch_net {kind args} {
       return [[$block findBTerm [lindex $args 0]] getNet]
     }
     pin {
-      set iterm [[$block findInst [lindex $args 0]] findITerm [lindex $args 1]]
+      set iterm [[find_inst [lindex $args 0]] findITerm [lindex $args 1]]
       return [$iterm getNet]
     }
     tie {
       set master [expr {[lindex $args 0] ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
       set pin [expr {[lindex $args 0] ? "H" : "L"}]
-      set name freeze_tie[incr ::tie_count]
+      set name patch_tie[incr ::tie_count]
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
       set net [odb::dbNet_create $block ${name}_net]
       dict set ::new_nets [$net getName] 1
@@ -118,7 +137,7 @@ set new_nets {}
 set added_cells {}
 set added_flops {}
 set rewired {}
-set patch [open $::env(FREEZE_PATCH)]
+set patch [open $::env(PATCH_FILE)]
 while {[gets $patch line] >= 0} {
   set fields [split $line \t]
   set rest [lrange $fields 1 end]
@@ -128,7 +147,7 @@ while {[gets $patch line] >= 0} {
       # layout's netlist and its DEF name it alike.
       lassign $rest name master clock_kind clock_source siblings
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
-      set output_net freeze_q[regsub -all {[^A-Za-z0-9_]} $name _]
+      set output_net patch_q[regsub -all {[^A-Za-z0-9_]} $name _]
       [$inst findITerm QN] connect [odb::dbNet_create $block $output_net]
       dict set new_nets $output_net 1
       lappend added_cells $inst
@@ -303,7 +322,7 @@ legalize_only $added_cells {60 30}
 set tap_count 0
 set tap_cells {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [string match freeze_* [$net getName]]} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $new_nets [$net getName]]} {
     continue
   }
   set driver {}
@@ -322,15 +341,15 @@ foreach net [$block getNets] {
   set far 0
   foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] lx ly
-    if {[um [expr {abs($lx - $dx) + abs($ly - $dy)}]] > $freeze_tap_distance} {
+    if {[um [expr {abs($lx - $dx) + abs($ly - $dy)}]] > $patch_tap_distance} {
       set far 1
     }
   }
   if {!$far} {
     continue
   }
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $freeze_tap_cell] freeze_tap[incr tap_count]]
-  set tap_net [odb::dbNet_create $block freeze_tap${tap_count}_net]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $patch_tap_cell] patch_tap[incr tap_count]]
+  set tap_net [odb::dbNet_create $block patch_tap${tap_count}_net]
   dict set new_nets [$tap_net getName] 1
   [$tap findITerm A] connect $net
   [$tap findITerm Y] connect $tap_net
@@ -359,9 +378,9 @@ foreach corner $corners {
 # threshold swaps and buffers only. The slew repair estimates every net from the placement, so it would
 # buffer long channel nets that met their limits at sign-off: the released nets are held meanwhile. The
 # hooks keep the setup repair to the cells of failing paths.
-set freeze_setup_options {}
-set freeze_hold_options {}
-run_hooks freeze_start
+set patch_setup_options {}
+set patch_hold_options {}
+run_hooks patch_start
 set held {}
 foreach net [$block getNets] {
   if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
@@ -374,8 +393,8 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-  -setup_margin [set ${eco_stage}_setup_margin] {*}$freeze_setup_options
-repair_timing -hold -hold_margin [set ${eco_stage}_hold_margin] {*}$freeze_hold_options
+  -setup_margin [set ${eco_stage}_setup_margin] {*}$patch_setup_options
+repair_timing -hold -hold_margin [set ${eco_stage}_hold_margin] {*}$patch_hold_options
 
 set changed [round_changed $before]
 legalize_only $changed $eco_max_move
@@ -424,7 +443,7 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/$eco_stage.spef
 }
 refresh_port_budgets
-read_freeze_constraints
+read_extra_constraints
 
 # REPORTS
 report_route_violations $reports/${eco_stage}_drc.rpt

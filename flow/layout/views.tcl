@@ -34,6 +34,14 @@ if {$corner eq "SS"} {
   regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} [read $channel] -> total
   close $channel
   set channel [open $views_dir/${level}_power.tcl w]
-  puts $channel [format "set slice_power_mw %.1f" [expr {1e3 * $total}]]
+  # The memories' assumed power comes on top of their models' own, as in the level's drop analysis.
+  set memory_mw 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::block_power_mw $master]} {
+      set memory_mw [expr {$memory_mw + [dict get $::block_power_mw $master]}]
+    }
+  }
+  puts $channel [format "set slice_power_mw %.1f" [expr {1e3 * $total + $memory_mw}]]
   close $channel
 }

@@ -53,13 +53,15 @@ set strap_width_m6 0.288
 set strap_pitch_m6 5.4
 set strap_width_m7 0.544
 set strap_pitch_m7 10.8
-set mesh_pitch 10.0                     ;# one strap of each rail in 10 um, on M8 and on M9
+set mesh_pitch 10.0                     ;# one strap of each rail in 10 um, on M8 and on M9, before the mend
 set mesh_width 1.6                      ;# below 1.805 um, which would need two cuts a via
 set slice_grid_halo 0.5
 
 # POWER
-# The slice's own run writes its power beside its views. Without it the drop analysis would take the
-# slices at no load, so a missing file stops the stage.
+# The slice's own run writes its power beside its views: its cells and memory models at SS with the default
+# activity, and the memories' assumed power on top (180.0 mW at 735 ps, 184.0 at 709 and 187.0 at 690, more
+# than the 132.9 to 138.0 mW that sign-off reads at TT on the workload). Without it the drop analysis would
+# take the slices at no load, so a missing file stops the stage.
 set supply_voltage 0.63                 ;# SS, the corner that the stages load
 if {![file exists $slice_views/xeng_slice_power.tcl]} {
   error "no slice power in $slice_views (xeng_slice_power.tcl, written with the slice's SS view)"
@@ -137,8 +139,21 @@ set freeze709_1_setup_margin 5
 set freeze709_1_hold_margin 0
 set freeze709_setup_margin 5
 set freeze709_hold_margin 0
-set freeze_tap_distance 15              ;# um from a released driver to a new load
-set freeze_tap_cell BUFx4_ASAP7_75t_R
+# The engine mend patches each revision's routed top in one round, at the revision's clock, and repairs
+# only what the patch leaves short. The round also builds the M8 and M9 mesh again at 8 um, which holds
+# the drop under the slices' power with the memories' assumed power to 1.0% on VDD and 1.4% on VSS
+# (10 um reads 2.3% on VSS). M8 and M9 carry no signal at the top, so no wire moves for it.
+set mend735_mesh_pitch 8.0
+set mend709_mesh_pitch 8.0
+set mend690_mesh_pitch 8.0
+set mend735_setup_margin 5
+set mend735_hold_margin 0
+set mend709_setup_margin 5
+set mend709_hold_margin 0
+set mend690_setup_margin 5
+set mend690_hold_margin 0
+set patch_tap_distance 15               ;# um from a released driver to a new load
+set patch_tap_cell BUFx4_ASAP7_75t_R
 set eco_max_move 10                     ;# um
 # No view of the top reads the router's extraction.
 set router_view_stages {}
