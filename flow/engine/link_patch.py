@@ -39,10 +39,17 @@ for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", body, re.M 
             drivers[net] = name
 
 
-def register(prefix):
-    found = [name for name in cells if re.fullmatch(re.escape(prefix) + r"\$_DFF\w*", name)]
+registers = defaultdict(list)
+for name in cells:
+    found = re.fullmatch(r"(.+)\$_DFF\w*", name)
+    if found:
+        registers[found.group(1)].append(name)
+
+
+def register(rtl_name):
+    found = registers.get(rtl_name, [])
     if len(found) != 1:
-        sys.exit(f"link patch: {len(found)} registers named {prefix}")
+        sys.exit(f"link patch: {len(found)} registers named {rtl_name}")
     return found[0]
 
 
