@@ -58,7 +58,7 @@ step early-top make early-top
 step equivalence make THREADS="$threads" equiv \
     EQUIV_NETLIST_xeng_slice=build/xeng_slice/final_proof.v EQUIV_NETLIST_xeng_top=build/xeng_top/final_proof.v
 step mend-equivalence make THREADS="$threads" build/engine/equiv_mend735.pass
-step mend-except make check-mend-except MEND_STAGES=mend735
+step mend-except make check-mend-except MEND_PATCHES=mend735
 step layout-checks make checks
 step checks-on-bad-inputs make checks-fail
 step scan-shift make scan-shift

@@ -7,6 +7,7 @@
 ENGINE_DIR ?= build/engine
 ENGINE_SYNTH = $(ENGINE_DIR)/xeng_top/synth.v
 MEND_STAGES = $(BASE_TOP_STAGE) $(ECO_TOP_STAGE) $(SPEED_TOP_STAGE)
+MEND_PATCHES = $(BASE_TOP_STAGE) $(ECO_TOP_STAGE)_1 $(SPEED_TOP_STAGE)_1
 
 $(eval $(call top_synthesis,$(ENGINE_DIR),$(TOP_RTL),the mended xeng_top,))
 
@@ -35,9 +36,24 @@ $(TOP_DIR)/$(1).def $(TOP_DIR)/$(1).v $(TOP_DIR)/$(1).spef: $(TOP_DIR)/$(1).odb 
 $$(eval $$(call top_gds,$(1),$(5),$(4),gds_$(1).log))
 endef
 
+# $(call mend_repair,STAGE,FROM,PERIOD,SLICE_VIEWS_DIR,SLICE_STAGE) repairs the patch round FROM on its
+# extraction, as the timing rounds do.
+define mend_repair
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(2).odb $(TOP_DIR)/$(2).spef $(4)/xeng_slice_SS.lib $(4)/xeng_slice_FF.lib $(TOP_SDC) \
+  $(LAYOUT_DIR)/eco.tcl $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl $(top_settings) $$(call layout_hooks,eco)
+	$$(call run_stage,$$(top_env) SLICE_VIEWS=$(4) CLK_PERIOD=$(3) ECO_STAGE=$(1) ECO_FROM=$(2) CORNERS="$$(ROUTE_CORNERS)",$(LAYOUT_DIR)/eco.tcl,$(TOP_DIR)/$(1).log)
+
+$(TOP_DIR)/$(1).def $(TOP_DIR)/$(1).v $(TOP_DIR)/$(1).spef: $(TOP_DIR)/$(1).odb ;
+$$(eval $$(call top_gds,$(1),$(5),$(4),gds_$(1).log))
+endef
+
+# The base revision's patch round meets 735 ps. The patch loads the engine's dump register, whose compare
+# paths are the ECO revisions' tightest, so at 709 and 690 ps a repair round follows the patch round.
 $(eval $(call mend_round,$(BASE_TOP_STAGE),final,$(CLK_PERIOD),$(SLICE_VIEWS),final))
-$(eval $(call mend_round,$(ECO_TOP_STAGE),$(ECO_STAGE),$(ECO_PERIOD),$(SLICE_ECO_VIEWS),$(ECO_STAGE)))
-$(eval $(call mend_round,$(SPEED_TOP_STAGE),$(SPEED_STAGE),$(SPEED_PERIOD),$(SLICE_SPEED_VIEWS),$(SPEED_STAGE)))
+$(eval $(call mend_round,$(ECO_TOP_STAGE)_1,$(ECO_STAGE),$(ECO_PERIOD),$(SLICE_ECO_VIEWS),$(ECO_STAGE)))
+$(eval $(call mend_repair,$(ECO_TOP_STAGE),$(ECO_TOP_STAGE)_1,$(ECO_PERIOD),$(SLICE_ECO_VIEWS),$(ECO_STAGE)))
+$(eval $(call mend_round,$(SPEED_TOP_STAGE)_1,$(SPEED_STAGE),$(SPEED_PERIOD),$(SLICE_SPEED_VIEWS),$(SPEED_STAGE)))
+$(eval $(call mend_repair,$(SPEED_TOP_STAGE),$(SPEED_TOP_STAGE)_1,$(SPEED_PERIOD),$(SLICE_SPEED_VIEWS),$(SPEED_STAGE)))
 
 # FROZEN CHECK
 # Each mended configuration's frozen check lists the registers whose next state its round changes, which
@@ -46,12 +62,12 @@ MEND_CONFIGS = $(SIGNOFF_DIR)/xeng_top.toml $(SIGNOFF_DIR)/xeng_top-eco.toml $(S
 mend_except = $(PYTHON) flow/engine/frozen_except.py
 
 .PHONY: mend-except check-mend-except check-fail-mend-except
-$(foreach stage,$(MEND_STAGES),$(eval $(TOP_DIR)/$(stage)_registers.txt: $(TOP_DIR)/$(stage)_patch.txt ;))
+$(foreach stage,$(MEND_PATCHES),$(eval $(TOP_DIR)/$(stage)_registers.txt: $(TOP_DIR)/$(stage)_patch.txt ;))
 
 mend-except: $(TOP_DIR)/$(BASE_TOP_STAGE)_registers.txt
 	$(mend_except) $< $(MEND_CONFIGS)
 
-check-mend-except: $(foreach stage,$(MEND_STAGES),$(TOP_DIR)/$(stage)_registers.txt)
+check-mend-except: $(foreach stage,$(MEND_PATCHES),$(TOP_DIR)/$(stage)_registers.txt)
 	@for list in $^; do $(mend_except) --check $$list $(MEND_CONFIGS) || exit 1; done
 
 # A list with one register more must fail.

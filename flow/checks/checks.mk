@@ -116,9 +116,9 @@ check-fail-memory-vias: build/xeng_slice/route.def
 ECO_SHARE = 3
 ECO_MOVE = 10
 ECO_ROUNDS_xeng_slice = $(ECO_STAGE)
-ECO_ROUNDS_xeng_top = $(ECO_STAGE)_1 $(ECO_STAGE) $(ECO_TOP_STAGE)
+ECO_ROUNDS_xeng_top = $(ECO_STAGE)_1 $(ECO_STAGE) $(ECO_TOP_STAGE)_1 $(ECO_TOP_STAGE)
 SPEED_ROUNDS_xeng_slice = $(ECO_ROUNDS_xeng_slice) $(SPEED_STAGE)
-SPEED_ROUNDS_xeng_top = $(ECO_STAGE)_1 $(ECO_STAGE) $(TOP_SPEED_FIRST) $(SPEED_STAGE) $(SPEED_TOP_STAGE)
+SPEED_ROUNDS_xeng_top = $(ECO_STAGE)_1 $(ECO_STAGE) $(TOP_SPEED_FIRST) $(SPEED_STAGE) $(SPEED_TOP_STAGE)_1 $(SPEED_TOP_STAGE)
 eco_rounds = $(PYTHON) flow/checks/eco_rounds.py --share $(ECO_SHARE) --move $(ECO_MOVE)
 eco_moves = $(PYTHON) flow/checks/eco_moves.py --move $(ECO_MOVE)
 

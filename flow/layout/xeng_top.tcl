@@ -139,19 +139,26 @@ set freeze709_1_setup_margin 5
 set freeze709_1_hold_margin 0
 set freeze709_setup_margin 5
 set freeze709_hold_margin 0
-# The engine mend patches each revision's routed top in one round, at the revision's clock, and repairs
-# only what the patch leaves short. The round also builds the M8 and M9 mesh again at 8 um, which holds
-# the drop under the slices' power with the memories' assumed power to 1.0% on VDD and 1.4% on VSS
-# (10 um reads 2.3% on VSS). M8 and M9 carry no signal at the top, so no wire moves for it.
+# The engine mend patches each revision's routed top at the revision's clock, and repairs only what the
+# patch leaves short. The patch round also builds the M8 and M9 mesh again at 8 um, which holds the drop
+# under the slices' power with the memories' assumed power to 1.0% on VDD and 1.4% on VSS (10 um reads
+# 2.3% on VSS). M8 and M9 carry no signal at the top, so no wire moves for it. The patch's compares load
+# the engine's dump register, and at 709 and 690 ps that leaves the dump compares short, so a second
+# round (mend709, mend690) repairs the first's extracted layout, as the timing rounds do.
 set mend735_mesh_pitch 8.0
-set mend709_mesh_pitch 8.0
-set mend690_mesh_pitch 8.0
+set mend709_1_mesh_pitch 8.0
+set mend690_1_mesh_pitch 8.0
 set mend735_setup_margin 5
 set mend735_hold_margin 0
-set mend709_setup_margin 5
+set mend709_1_setup_margin 5
+set mend709_1_hold_margin 0
+set mend709_setup_margin 15
 set mend709_hold_margin 0
-set mend690_setup_margin 5
+set mend690_1_setup_margin 5
+set mend690_1_hold_margin 0
+set mend690_setup_margin 15
 set mend690_hold_margin 0
+set mend690_area_price 20
 set patch_tap_distance 15               ;# um from a released driver to a new load
 set patch_tap_cell BUFx4_ASAP7_75t_R
 set eco_max_move 10                     ;# um
