@@ -120,7 +120,8 @@ proc patch_net {kind args} {
     tie {
       set master [expr {[lindex $args 0] ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
       set pin [expr {[lindex $args 0] ? "H" : "L"}]
-      set name patch_tie[incr ::tie_count]
+      while {[$block findInst patch_tie[incr ::tie_count]] ne "NULL"} {}
+      set name patch_tie$::tie_count
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
       set net [odb::dbNet_create $block ${name}_net]
       dict set ::new_nets [$net getName] 1
@@ -348,7 +349,9 @@ foreach net [$block getNets] {
   if {!$far} {
     continue
   }
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $patch_tap_cell] patch_tap[incr tap_count]]
+  # An earlier patch round of the layout may hold taps already, so the count goes on past their names.
+  while {[$block findInst patch_tap[incr tap_count]] ne "NULL"} {}
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $patch_tap_cell] patch_tap$tap_count]
   set tap_net [odb::dbNet_create $block patch_tap${tap_count}_net]
   dict set new_nets [$tap_net getName] 1
   [$tap findITerm A] connect $net
@@ -363,7 +366,7 @@ foreach net [$block getNets] {
   dict set new_places [$tap getName] 1
 }
 lappend added_cells {*}$tap_cells
-puts "eco: $tap_count nets hand their far new loads to a buffer beside the driver"
+puts "eco: [llength $tap_cells] nets hand their far new loads to a buffer beside the driver"
 legalize_only $tap_cells {60 30}
 
 # The placement drops the extracted parasitics, so every net is estimated from it, and the nets that the
