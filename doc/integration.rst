@@ -9,20 +9,26 @@ Revisions
 ---------
 
 The block comes in four revisions with the same ports, pins, outline and
-macro placement. The first three have the same netlist and clock tree:
+macro placement. The first three have the same netlist and clock tree. The
+top of each ends with the engine mend's round (Aladfar-XENG specification,
+Dedispersion engine), which adds the mend's gates beside the power links
+and builds the M8 and M9 mesh again at 8 um:
 
 ============  ===========  ==================================================
 revision      ``clk``      layout
 ============  ===========  ==================================================
-base          735 ps       the routed layout of each level (``final``)
-ECO           709 ps       the base layout after the ECO rounds (``eco709``):
-                           one round in the slice and two at the top, which
-                           resize cells only
-speed grade   690 ps       the ECO layout after the speed grade's rounds
-                           (``eco690``): one round in the slice, which
+base          735 ps       the routed layout of each level (``final``), and
+                           at the top the mend's round (``mend735``)
+ECO           709 ps       the base layout after the ECO rounds: one round
+                           in the slice (``eco709``) and two at the top,
+                           which resize cells only, then the mend's round
+                           (``mend709``)
+speed grade   690 ps       the ECO layout after the speed grade's rounds:
+                           one round in the slice (``eco690``), which
                            resizes cells and adds hold buffers, and two at
-                           the top, which resize and move cells
-forced        709 ps       the ECO layout of the top with the FREEZE patch
+                           the top, which resize and move cells, then the
+                           mend's round (``mend690``)
+forced        709 ps       the ECO revision's top with the FREEZE patch
 freeze                     (``freeze709``), on the ECO revision's slice
 ============  ===========  ==================================================
 
@@ -166,21 +172,21 @@ Power
 -----
 
 VDD and VSS are a mesh on M8 and M9 (straps of 1.6 um, one of each rail in
-every 10 um), and the M9 straps are the block's supply pins. The grid is
+every 8 um), and the M9 straps are the block's supply pins. The grid is
 planned for bumps of 16 um every 50 um on each rail, with the VSS grid
 offset by half a pitch in both directions from the VDD grid (VDD at 12.5 um
 + 50 k um from the south-west corner).
 
 The core takes 2.5% of the chip's static drop budget: 0.5% inside a slice
 and 2.0% in the top's grid, which add. The slice's figure is sign-off's
-(0.203%). For the top the project's own analysis stands (1.22% on VDD,
-1.69% on VSS at SS, fed at the 16 um bump pads), since it spreads each
-slice's current over the slice's supply pins. Sign-off's drop check, fed
-at the same pads, puts each slice's 190 mA on a single node at its centre
-and reads 3.7% and 4.5% there (3.8% and 4.6% in the ECO revision), which is listed as a fault of that check;
-every other node of its analysis reads at most 1.5%. In the speed grade
-the project's analysis reads 0.23% and 0.26% in the slice and 1.28% and
-1.78% at the top, at that revision's power.
+(0.203%). For the top the project's own analysis stands, fed at the 16 um
+bump pads at SS, since it spreads each slice's current over the slice's
+supply pins. It loads each slice with the power of the slice's SS view plus
+the memories' assumed power, 180.0 mW at 735 ps (184.0 mW at 709 ps, 187.0
+mW at 690 ps), and reads 0.96% on VDD and 1.37% on VSS (0.98% and 1.40% in
+the ECO revision, 1.00% and 1.42% in the speed grade). Sign-off's drop
+check puts each slice's power on a single node at its centre, which is
+listed as a fault of that check (@IRINTEG@).
 
 The power figures of the sign-off runs add the memory power that the
 specification assumes (3 mW a 256x64, 4 mW a 256x128, 6 mW a 256x256) to
@@ -210,7 +216,10 @@ Shift mode runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` at
 Open items
 ----------
 
-- The top is SIGNOFF OPEN on the static drop check alone, as above.
+- Sign-off of the top's static drop check is listed as a fault of that
+  check, as above.
+- Only the base revision has been signed off since the engine mend. The
+  forced freeze revision misses 709 ps on the mended ECO revision's top.
 - The DRC deck runs on a sample of windows at each level (84 of 416 in the
   slice, 562 of 2,809 at the top), so a fault outside the sample would not
   show.

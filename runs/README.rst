@@ -4,7 +4,7 @@ Runs
 One row per run that reached a stage worth keeping. Times are setup slack at
 SS with 5% OCV and the SDC's uncertainty, at 735 ps unless the column says
 709 ps, with the worst slack in brackets where WNS
-is 0. The speed grade's rows (``grade-*`` and ``release-1.1 *-690``) are at 690 ps throughout. The
+is 0. The speed grade's rows (``grade-*``, ``release-1.1 *-690`` and ``mend-dev-2 mend690``) are at 690 ps throughout. The
 forced freeze rows (``freeze-*``) are the top alone. Placement figures
 use estimated wires, so hold is not timed before the clock tree. Routed
 figures are the flow's own, with parasitics extracted from the routed
@@ -79,6 +79,14 @@ freeze-dev-6           routed     -10.1      -26.5    -36.1      -181     +9.4 F
 freeze-dev-7           routed     0 (+32.4)  0        0 (+6.4)   0        +9.4 FF   --        0    --
 freeze-dev-8           routed     0 (+29.9)  0        0 (+10.0)  0        +9.4 FF   --        0    --
 freeze-signoff-dev     sign-off   --         --       +10.2      0        +9.4 FF   --        0    4,848
+mend-newrun top        global rt  -14.6      -27.0    -40.6      -775     +10.1 FF  2 edges   --   --
+mesh-grid8 top         routed     -1.5       -1.5     -27.5      -78.4    +4.7 FF   0         0    --
+mend-dev-1 mend735     routed     0 (+1.6)   0        -24.4      -176     +10.6 FF  --        0    --
+mend-dev-2 mend735     routed     0 (+1.6)   0        -24.4      -176     +10.6 FF  --        0    --
+mend-dev-2 mend709     routed     0 (+33.0)  0        0 (+7.0)   0        +9.3 FF   --        0    --
+mend-dev-2 mend690     routed     0 (+8.8)   0        --         --       +6.8 FF   --        0    --
+mend-dev-2 freeze709   routed     --         --       -598       -8,881   +6.6 FF   --        0    --
+ci-trial-16            landing    --         --       --         --       --        --        --   --
 =====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
@@ -89,7 +97,7 @@ Records:
 - ``top-rtl-channels.rst``: the RTL change after run 11 and run 12
 - ``route.rst``: clock trees, routing and GDS of both levels
 - ``signoff-1.rst``: the first whole sign-off run of each level
-- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-15``
+- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-16``
 - ``signoff-3.rst``: both levels rebuilt and signed off whole in a clean clone
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
 - ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone
@@ -101,3 +109,4 @@ Records:
 - ``dump-loop.rst``: why the top's placement moved in layout trial 6, and what a re-placement needs
 - ``release-1.1.rst``: release 1.1, all three revisions built and signed off whole from a clean clone, with their hand-off and the comparison of the released revisions (run ``rel10-check``)
 - ``freeze709.rst``: the forced freeze revision's patch, its rounds ``freeze-dev-1`` to ``-8`` on the ECO revision's top, and their checks
+- ``engine-mend.rst``: the engine mend, the choice of a round on each routed top over a new run (``mend-newrun``), the mesh probe and its grid-stage trial (``mesh-probe``, ``mesh-grid8``), and the rounds of ``mend-dev-1`` and ``mend-dev-2``

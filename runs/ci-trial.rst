@@ -122,3 +122,12 @@ to itself. A first start of it stopped when the disk filled up with the
 build folders of earlier trials and runs, and was started again once they
 were removed.
 
+
+Run ``ci-trial-16`` at commit 8ba934e, with the engine mend, passed 30 of
+30 in 30 minutes (1,807 s), while the machine also ran the base
+revision's top sign-off and the mend rounds of the ECO revisions. The new
+steps took 329 s (the base revision's mend round with its GDS, and the
+synthesis of rtl/), 9 s (its equivalence with rtl/) and 1 s (its frozen
+exceptions). The commits after it add the repair rounds at 709 and 690 ps,
+which the landing checks do not build, number the patch rounds' taps, and
+change the records.

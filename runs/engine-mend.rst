@@ -1,0 +1,152 @@
+Engine mend
+===========
+
+A header with the dump start bit and the current dump number closes a
+second snapshot of that dump. Once the engine had scattered the slice's
+first snapshot, the second waited at the head of its power stream for
+good: it was not offered (the slice was done), not dropped (it was not
+older) and not counted as newer. With a sub-band that got no block, the
+rings never reported the dump written either, so the engine waited and
+every slice overran (DUMPS 1, NEXT D+1, STATUS 0x00000F06). The mend drops
+such a head at once (eco/engine/rtl.patch, now in rtl/), and test
+``dumprepeat`` shows the stall on the engine before it.
+
+The same change also loads the slices right in the top's own drop
+analysis. Each slice now draws its power from its SS view plus the
+memories' assumed power (180.0 mW at 735 ps, 184.0 at 709 ps and 187.0 at
+690 ps), where it drew 130.0 mW before. On the 10 um mesh that read 2.34%
+on VSS, over the top's 2.0%.
+
+Choice of layout
+----------------
+
+We tried a new run first. The mended RTL, synthesized and laid out from
+the floorplan on, gave a top whose global route left 2 gcell edges over
+capacity in the central channel and whose setup at 735 ps read -14.6 ps at
+global route (run ``mend-newrun``). Noise of this size in the top's
+placement is known (runs/top-place.rst), so we kept the released
+placements and patched the mend into each revision's routed top, as the
+forced freeze patch was made.
+
+The grid followed the same reasoning. A probe of the drop on the placed
+top with the new load, over the M8 and M9 mesh pitch and offset (run
+``mesh-probe``), read on VSS:
+
+============  =======  =======  =======  =======
+mesh pitch    offset   VDD      VSS      note
+============  =======  =======  =======  =======
+10 um         1 um     1.68%    2.34%    released mesh
+10 um         3-7 um   1.67-2.04%  2.47-2.78%
+9.5 um        1 um     1.70%    2.90%
+9 um          1 um     1.57%    2.61%
+8.5 um        1 um     1.02%    1.37%
+8 um          1 um     0.96%    1.37%    chosen
+8 um          3-5 um   0.93-0.94%  1.50-1.51%
+7.5 um        1 um     0.98%    1.52%
+6 um          1 um     0.83%    1.30%
+5 um          1 um     0.78%    1.14%
+============  =======  =======  =======  =======
+
+The probe ran on the placed top of run ``mend-newrun``, whose drop at
+10 um equals the released layout's. Widening the mesh straps to 1.8 um or
+the M7 straps to 1 um read 2.10%, and halving the M7 pitch 1.95%. The
+figure depends on the pitch and on where the straps fall against the
+bumps: from 9 um up it stays over 2.3%, and from 8.5 um down under 1.6% at
+every offset tried. We took 8 um, which keeps 2.4 um between straps. M8 and M9 carry no
+signal at the top. Building the grid stage at 8 um instead moved 20,289 of
+the 36,033 placed cells and missed 735 ps by 1.5 ps in the final stage
+(run ``mesh-grid8``), so the round builds the mesh again on the routed
+layout and the released placement stays.
+
+The round
+---------
+
+flow/engine/link_patch.py writes the patch from the netlist that the round
+starts from, and flow/layout/patch.tcl applies it. For each power link k
+the drop term is a compare of the link's dump field with the engine's
+``current_dump`` (16 XNOR and 5 AND4 gates), ANDed with the engine having
+started, the link's ``out_valid`` and ``slice_done[k]``. It is ORed into
+the enable of every clock gate of the link's output register, and the next
+states of ``in_ready``, ``spare_valid`` and ``out_valid`` take the values
+of an advance when it is 1 out of reset. ``out_valid``'s value comes from
+the released next state of ``out_valid`` where the link advanced already,
+and of ``spare_valid`` where it did not. Each new next state is then equal
+to the mended RTL's in every state of the registers.
+
+The drafts ran as run ``mend-dev-1`` on a second build of the released
+layouts. Two of them failed and were not kept. One took the link's input
+valid from the slice pin, and the round's tap buffer beside the slice put
+a 200 um wire in the path (-374 ps at 735 ps). The other took
+``out_valid``'s next state from ``spare_valid``'s alone, which is right
+only while the link does not advance, and the equivalence checker found
+no proof (INCONCLUSIVE). A further first try timed the mend in the ECO
+revision with one round only: the patch loads the ``current_dump``
+outputs with four compares each, and the dump compares missed 709 ps by
+10.1 ps. The ECO revision and the speed grade therefore take a repair
+round after the patch round, as the forced freeze revision does.
+
+Results
+-------
+
+Run ``mend-dev-2``, on the build of the released layouts from this
+commit's scripts. Timing is the flow's, on OpenROAD's extraction, at the
+revision's clock; the drop is the flow's own, fed at the bump sites.
+
+=====================  ==========  ==========  ==========
+figure                 mend735     mend709     mend690
+=====================  ==========  ==========  ==========
+from                   final       eco709      eco690
+rounds                 1           2           2
+added                  135         135         135
+resized                9           20 + 29     29 + 72
+moved, removed         0           0           0
+touched, all rounds    144         155 + 29    164 + 72
+router violations      0           0           0
+setup before           +14.7 ps    +16.0 ps    +5.0 ps
+setup after            +1.6 ps     +7.0 ps     +8.8 ps
+hold FF after          +10.6 ps    +9.3 ps     +6.8 ps
+drop VDD, VSS          0.96, 1.37% 0.98, 1.40% 1.00, 1.42%
+drop before (10 um)    1.68, 2.34% 1.72, 2.39% 1.75, 2.43%
+=====================  ==========  ==========  ==========
+
+The patch rounds add 126 cells and 9 buffers beside drivers whose new
+loads lie far away, and rewire 24 pins (12 clock gate enables and three
+next states per link). The drop before is the released layout's with the
+new load. The frozen check of sign-off lists exactly the 136 registers
+whose next state the round changes: the 31 output register bits and the
+three control registers of each link.
+
+The released DEFs came out of this build with the SHA-256 of release 1.1
+(``final``, ``eco709`` and ``eco690`` of both levels): the top's synthesis
+from the copy of rtl/ with the mend taken back gives the released netlist
+byte for byte.
+
+Forced freeze revision
+----------------------
+
+The forced freeze rounds now start from ``mend709``. The patch round adds
+740 cells and removes 65, and the legalizer put 101 of the new cells more
+than 12 rows from where the round placed them, one by 77.8 um. It misses
+709 ps by 982.6 ps, and the repair round (38 resized) by 598.2 ps, on the
+three-cycle paths from the ring reports (``ring_dump_link``) to
+``u_trigger.record_dump``, whose wires run through chains of slew buffers
+between the scattered cone cells::
+
+   timing freeze709_1_after 709 ps: WNS -982.6 ps, TNS -14749.5 ps
+   timing freeze709_after 709 ps: WNS -598.2 ps, TNS -8881.2 ps
+
+On the ECO revision's top before the mend the same rounds met 709 ps with
+about a hundred cells legalized up to 72 um away (run ``freeze-dev-8``).
+We have not found what makes the difference, so the forced freeze revision
+stays open. The rounds sum to 1,187 touched instances (2.64%) with the 709
+ps and mend rounds, within 3%, and the frozen exceptions were written from
+this layout.
+
+Not done in this run
+--------------------
+
+- The sign-off runs of the mended revisions are in runs/README.rst and
+  the README where they were made. The ECO revision, the speed grade and
+  the forced freeze revision have not been signed off on their mended
+  layouts.
+- The gate-level simulations of the testbench run only inside sign-off.

@@ -10,68 +10,68 @@ two SRAMs). One silicon plan comes in four revisions: the base at 735 ps
 (1.36 GHz), the ECO revision at 709 ps (1.41 GHz) and the speed grade at
 690 ps (1.45 GHz), the last two by timing ECO on the routed base layout,
 and the forced freeze revision, the ECO revision's top at 709 ps with a
-functional ECO that adds a FREEZE register.
+functional ECO that adds a FREEZE register. Every revision's top ends with
+the engine mend's round, a functional ECO on its routed layout
+([runs/engine-mend.rst](runs/engine-mend.rst)).
 
-![Routed top level of the ECO revision (run release-1.0, the same layout as signoff-5): four slices, the top logic in the south-west slot and the PHY notch in the north-east](doc/images/xeng_top_routed.png)
+![Routed top level of the ECO revision with the engine mend (layout mend709, run mend-dev-2): four slices, the top logic in the south-west slot and the PHY notch in the north-east](doc/images/xeng_top_routed.png)
 
 ## Revisions
 
 | revision | `clk` | layout | `xeng_slice` | `xeng_top` | run |
 |---|---|---|---|---|---|
-| base | 735 ps | `final` | SIGNOFF PASS, 27 passed | SIGNOFF OPEN, 27 passed, open: `ir` | release-1.1 |
-| ECO | 709 ps | `eco709`: 1 round in the slice, 2 at the top | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 28 passed, open: `ir` | release-1.1 |
-| speed grade | 690 ps | `eco690`: 1 more round in the slice, 2 more at the top | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 28 passed, open: `ir` | release-1.1 |
-| forced freeze | 709 ps | `freeze709`: the ECO top with the FREEZE patch (round `freeze709_1`) and a repair (`freeze709`) | the ECO revision's | SIGNOFF FAIL, 29 passed, failed: `ir` (listed since) and `record` (no row yet) | freeze-signoff-dev |
+| base | 735 ps | slice `final`; top `mend735`, the mend's round on `final` | SIGNOFF PASS, 29 passed | @TOPVERDICT@ | mend-signoff-dev |
+| ECO | 709 ps | slice `eco709`; top `mend709`: 2 timing rounds, then the mend's round (`mend709_1`) and a repair | SIGNOFF PASS, 28 passed | not signed off since the mend | release-1.1 (slice) |
+| speed grade | 690 ps | slice `eco690`; top `mend690`: 2 more timing rounds, then the mend's round (`mend690_1`) and a repair | SIGNOFF PASS, 28 passed | not signed off since the mend | release-1.1 (slice) |
+| forced freeze | 709 ps | `freeze709`: the ECO revision's top with the FREEZE patch (round `freeze709_1`) and a repair (`freeze709`) | the ECO revision's | not signed off since the mend | -- |
 
-Instances touched by the ECO rounds, summed against the base layout (run
-release-1.1, limit 3% a level):
+The slices have no mend: their layouts and DEFs are release 1.1's, and the
+ECO revision's and the speed grade's slice verdicts are release 1.1's
+(run `release-1.1`, before the bench gained the run `dumprepeat`). The base
+slice was signed off again with it.
+
+Instances touched by the rounds, summed against the base layout (limit 3%
+a level; slice counts run release-1.1, top counts run mend-dev-2):
 
 | revision | `xeng_slice` (of 61,274) | `xeng_top` (of 45,028) |
 |---|---|---|
-| ECO, 709 ps | 23 (0.04%): round `eco709` 23 | 160 (0.36%): rounds `eco709_1` 140, `eco709` 20 |
-| speed grade, 690 ps | 599 (0.98%): the 709 ps round and round `eco690` 576 | 252 (0.56%): the two 709 ps rounds, `eco690_1` 65, `eco690` 27 |
-| forced freeze, 709 ps | the ECO revision's slice | 928 (2.06%): the two 709 ps rounds, `freeze709_1` 767 (701 added, 65 removed, 1 resized), `freeze709` 1 (run freeze-dev-8) |
+| base, 735 ps | -- | 144 (0.32%): round `mend735` 144 (135 added, 9 resized) |
+| ECO, 709 ps | 23 (0.04%): round `eco709` 23 | 344 (0.76%): rounds `eco709_1` 140, `eco709` 20, `mend709_1` 155, `mend709` 29 |
+| speed grade, 690 ps | 599 (0.98%): the 709 ps round and round `eco690` 576 | 488 (1.08%): the two 709 ps rounds, `eco690_1` 65, `eco690` 27, `mend690_1` 164, `mend690` 72 |
+| forced freeze, 709 ps | the ECO revision's slice | 1,187 (2.64%): the two 709 ps rounds, `mend709_1` 155, `mend709` 29, `freeze709_1` 805 (740 added, 65 removed), `freeze709` 38 |
 
-Release 1.1 is commit a22326e. It was built from a clean clone and signed
-off whole in run `release-1.1`, with `make signoff` and then `make
-handoff`, for all three revisions and six configurations (see
-[runs/release-1.1.rst](runs/release-1.1.rst)). Its DEFs of the base and
-ECO revisions have release 1.0's SHA-256 (release 1.0 is commit 55bdb46,
-[runs/release-1.0.rst](runs/release-1.0.rst)). A rebuild of those
-revisions from release 1.0's scripts (run `rel10-check`) wrote 24 of the
-27 hand-off files of each. All of them equal release 1.1's byte for byte,
-except the GDS files, which differ only in their date fields. The
-rebuild's sign-off records and manifests could not be written, since its
-GDS dates are not those that were signed off, so those were not
-compared. Each figure below names the run that made it.
-Every sign-off figure of release-1.1 equals that of the earlier run that
-signed off the same configuration (release-1.0, or `grade-signoff-dev` for
-the speed grade). A clean clone has no locked files beside it, so `lock`
-is N/A there. That is why the speed grade counts 28 passed in place of
-29.
+Release 1.1 is commit a22326e, built from a clean clone and signed off
+whole in run `release-1.1` ([runs/release-1.1.rst](runs/release-1.1.rst)).
+The build of this commit gave its DEFs of both levels in all three
+revisions with release 1.1's SHA-256 (run `mend-dev-2`), since the top is
+synthesized from the RTL as released: rtl/ with the engine mend of
+`eco/engine` taken back.
 
-The slice gives SIGNOFF PASS in every revision. The top passes every check
-of the sign-off command in every revision but the static drop check, whose
-model of the slices' load is listed as a fault of the command, so the top
-is SIGNOFF OPEN and not signed off. The project's own drop check stands
-in for it.
+The engine mend drops a power stream's head of the current dump from a
+slice that is done with that dump (Aladfar-XENG specification, Dedispersion
+engine). Before it, a dump restarted under its own number, with a
+sub-band that got no block, stopped the engine for good. A round on each
+revision's routed top adds the mend's logic beside the four power links
+and builds the M8 and M9 mesh again at 8 um, which holds the top's own
+drop under the slices' full power (the memories' assumed power included)
+to 1.37% to 1.42% on VSS. At the ECO revision's and the speed grade's
+clocks a repair round follows the patch. Each round's netlist is proved
+equal to rtl/.
 
 The forced freeze revision adds a FREEZE register (0x000A), which freezes
 the four rings at once, an ID register (0x000B, 1 in this revision and 0 in
 the others) and two bits of the trigger record (Aladfar-XENG interface,
 Register map). It is a functional ECO on the ECO revision's routed top: the
 patch in `eco/freeze` applies to a copy of the RTL and testbench under
-`build/freeze`, so the released files stay as they are, and two rounds
-copy the patched cones into the layout and repair it
-([runs/freeze709.rst](runs/freeze709.rst)). Its figures come from the
-development runs `freeze-dev-8` (layout) and `freeze-signoff-dev`
-(sign-off) on the ECO revision's build from release 1.1, with the patches,
-scripts and settings of commit 993cc1c. The commits after it change
-comments, the landing checks, `make signoff`'s lanes, the records, and
-move steps that the rounds share into procedures; the ECO revision's top
-round and both forced freeze rounds run again after that move gave the
-same DEFs. Release 1.2, a clean-clone `make signoff` and `make handoff`
-of all four revisions, has not been run yet.
+`build/freeze`, and two rounds copy the patched cones into the layout and
+repair it ([runs/freeze709.rst](runs/freeze709.rst)). Its rounds now start
+from `mend709`; there the patch round misses 709 ps by 982.6 ps and
+the repair round by 598.2 ps (run mend-dev-2), on the multicycle paths from
+the ring reports to the forced record, whose cells the legalizer placed up
+to 77.8 um from where the round put them. The same rounds met 709 ps on
+the ECO revision's top before the mend (run freeze-dev-8). The cause has
+not been found, so the revision is open. Release 1.2, a clean-clone `make signoff` and
+`make handoff` of all four revisions, has not been run.
 
 ## Status
 
@@ -79,7 +79,21 @@ Closed:
 
 - Timing at 735, 709 and 690 ps at both levels, hold at FF, DRC, LVS,
   routing, power grid, equivalence, crossings, the testbench on RTL and
-  netlists, and the outline (a locked goal on the die area).
+  netlists, and the outline (a locked goal on the die area), at sign-off
+  for the slice in every revision (release-1.1, and the base slice again
+  in mend-signoff-dev) and for the base revision's mended top
+  (mend-signoff-dev). The mended ECO revision and speed grade meet their
+  clocks in the flow's own timing on sign-off's extraction (mend-dev-2).
+- The engine mend: the testbench's run `dumprepeat` fails on the engine
+  before it and passes after it, with the ten other runs, coverage (100% of
+  lines, 99.05% of branches) and mutants (97% and 95%) met (run
+  mend-function-dev); each revision's round proved equal to rtl/, with no
+  router violation and no cell moved or removed (mend-dev-2).
+- The top's own drop analysis loads each slice with its view's power plus
+  the memories' assumed power (180.0, 184.0 and 187.0 mW in the three
+  revisions, against sign-off's 132.9 to 138.0 mW) and reads 0.96% on VDD
+  and 1.37% on VSS on the base revision's mended top (0.98% and 1.40% at
+  709 ps, 1.00% and 1.42% at 690 ps), against 2.0%.
 - The ECO revision and the speed grade: rounds that resize cells, swap
   thresholds, add buffers and move cells within 10 um of the base layout,
   within the 3% share (`make checks-eco` sums the rounds and compares each
@@ -90,33 +104,22 @@ Closed:
   largest arc differs by 8.56 ps.
 - The flow's final parasitics are OpenROAD's extraction, the one sign-off
   runs, so the flow's final slack equals sign-off's.
-- The hand-off views of every revision (`make handoff`, run
+- The hand-off views of the revisions before the mend (`make handoff`, run
   release-1.1), with the top's L outline in its LEF and timing models
   within 4 ps of the routed top.
-- Release 1.1: all six configurations from one clean clone, with the
-  released revisions unchanged (above).
-- The forced freeze revision's function and layout (runs `freeze-dev-8`
-  and `freeze-signoff-dev`): the patched testbench's twelve runs on the
-  patched RTL and on both netlists, coverage and mutants; the rounds'
-  netlist proved equal to the patched RTL; 928 instances touched in all
-  (2.06%) with no released cell moved by the rounds; 709 ps met at
-  sign-off and in flat timing; the scan shift through every chain and the
-  four-state reset check on its netlist. Its added flops are on `clk`
-  chains 17 and 18. Its drop check is open as in the other top revisions.
+- The forced freeze revision's function (run freeze-signoff-dev and the
+  merged freeze run): the patched testbench on the patched RTL, coverage
+  and mutants.
 
 Open:
 
-- The top's static drop check. Fed at the 16 um bump pads, sign-off reads
-  3.74% on VDD and 4.46% on VSS (3.82% and 4.56% in the ECO revision,
-  3.89% and 4.64% in the speed grade) at the single node at each slice's centre
-  where it puts that slice's 190 mA, against 2.0%; every other node read
-  at most 1.5% in run `drop-feed-2` on the base layout. This is listed as a
+- Sign-off of the mended ECO revision, speed grade and forced freeze
+  revision, and their hand-off views, have not been run; the verdicts of
+  release 1.1 belong to their layouts before the mend.
+- The top's static drop check of the sign-off command, which puts each
+  slice's load on a single node at its centre. @IRTEXT@ It is listed as a
   fault of the command (`tool:` rows in [signoff/pending](signoff/pending)),
-  and `make checks-ir checks-ir-eco` stands in: the flow's own analysis,
-  which spreads each slice's current over its supply pins, reads 1.22% on
-  VDD and 1.69% on VSS at the same pads (1.28% and 1.78% in the speed
-  grade). Run release-1.1 tried the rows again with the command's
-  version 1.6d and read the same figures.
+  and `make checks-ir checks-ir-eco` stands in, with the figures above.
 - The DRC deck runs on a sample of windows at each level (84 of 416 in the
   slice, 562 of 2,809 at the top), so a fault outside the sample would not
   show.
@@ -126,16 +129,11 @@ Open:
 - Six mutants survive the testbench (four in the slice's draw, two in the
   top's); the test plan argues for each that it shows nothing at the ports
   within the interface's rules.
-- Release 1.2 has not been built: the forced freeze revision's figures
-  come from development runs on a build whose released DEFs carry release
-  1.1's SHA-256 (its top's `eco709` round, run again with the changed round
-  script, gave the released DEF), and `make signoff` with the fourth
-  revision has not run from a clean clone. Release 1.1's run took 4 h 46
-  min, and the forced freeze sign-off adds about 65 to 85 min after the
-  other top runs, since one top run held up to 28.4 GB and two do not fit
-  side by side, so the whole run is expected to take about 6 h, over the
-  5 h 30 min that release 1.2 allows. The sign-off record (`record`) of
-  the new configuration has no row in runs/signoff.csv until that run.
+- Release 1.2 has not been built (a clean-clone `make signoff` and `make
+  handoff` of all four revisions). One top sign-off run held up to 28.4 GB
+  of the machine's 47 GB, so the top's runs go one at a time.
+- The forced freeze revision misses 709 ps on the mended ECO top by 598.2
+  ps (above).
 - The forced freeze record's capture cycle (W+9) is not seen at the ports:
   a record taken at W+7 or W+8 reads the same there, and only the RTL's
   assertion `reports_steady` catches it (doc/testplan.rst, Not covered).
@@ -144,9 +142,24 @@ Open:
   placed on views from the other extraction missed 735 ps by 127 ps
   ([runs/extraction.rst](runs/extraction.rst),
   [runs/dump-loop.rst](runs/dump-loop.rst)).
+- The testbench's mend test cannot reach a slice that offered a newer dump
+  and then heads its stream with the current one, since a newer snapshot
+  blocks the stream until the engine moves on; that half of the rule is
+  untested. The model drops a slice's second snapshot only once all four
+  slices are scattered, which agrees with the engine while the slices are
+  in step, as every run keeps them.
+
+The figures below marked release-1.1 at the top are of the layouts before
+the engine mend.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
+| setup at 735 ps, mended top (flow, on sign-off's extraction) | >= 0 | -- | +1.6 ps | mend-dev-2 |
+| setup at 709 ps and 690 ps, mended tops (flow) | >= 0 | -- | +7.0 ps, +8.8 ps | mend-dev-2 |
+| hold at FF, mended tops at 735, 709 and 690 ps (flow) | >= 0 | -- | +10.6, +9.3, +6.8 ps | mend-dev-2 |
+| flat timing across both levels, mended tops | >= 0 | -- | setup +1.6, +10.0 and +8.8 ps at 735, 709 and 690 ps; hold +6.0, +6.0 and +5.9 ps | mend-dev-2 |
+| static drop, flow's own check, mended tops (slices at 180.0, 184.0, 187.0 mW) | 2.0% top | 0.24% | VSS 1.37%, 1.40%, 1.42%; VDD 0.96%, 0.98%, 1.00% | mend-dev-2 |
+| mend rounds' netlists against rtl/ | equivalent | -- | equivalent, all three | mend-dev-2 |
 | setup at 735 ps, SS, 5% OCV (sign-off) | >= 0 | +35.7 ps | +14.8 ps | release-1.1 |
 | hold at FF (sign-off) | >= 0 | +6.1 ps | +10.6 ps | release-1.1 |
 | setup at 709 ps, ECO revision (sign-off) | >= 0 | +20.2 ps | +16.1 ps | release-1.1 |
