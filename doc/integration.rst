@@ -186,7 +186,8 @@ the memories' assumed power, 180.0 mW at 735 ps (184.0 mW at 709 ps, 187.0
 mW at 690 ps), and reads 0.96% on VDD and 1.37% on VSS (0.98% and 1.40% in
 the ECO revision, 1.00% and 1.42% in the speed grade). Sign-off's drop
 check puts each slice's power on a single node at its centre, which is
-listed as a fault of that check (@IRINTEG@).
+listed as a fault of that check (3.50% on VDD and 4.02% on VSS at those nodes of the base revision's
+mended top).
 
 The power figures of the sign-off runs add the memory power that the
 specification assumes (3 mW a 256x64, 4 mW a 256x128, 6 mW a 256x256) to

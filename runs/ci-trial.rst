@@ -131,3 +131,8 @@ synthesis of rtl/), 9 s (its equivalence with rtl/) and 1 s (its frozen
 exceptions). The commits after it add the repair rounds at 709 and 690 ps,
 which the landing checks do not build, number the patch rounds' taps, and
 change the records.
+
+Run ``ci-trial-17`` at commit d6b983e, with the repair rounds and the
+records, passed 30 of 30 in 28 minutes (1,699 s), while the machine also
+ran the end of the base revision's top sign-off. The commits after it
+change the records, the pending list and the README only.

@@ -32,20 +32,20 @@ The grid followed the same reasoning. A probe of the drop on the placed
 top with the new load, over the M8 and M9 mesh pitch and offset (run
 ``mesh-probe``), read on VSS:
 
-============  =======  =======  =======  =======
-mesh pitch    offset   VDD      VSS      note
-============  =======  =======  =======  =======
-10 um         1 um     1.68%    2.34%    released mesh
-10 um         3-7 um   1.67-2.04%  2.47-2.78%
-9.5 um        1 um     1.70%    2.90%
-9 um          1 um     1.57%    2.61%
-8.5 um        1 um     1.02%    1.37%
-8 um          1 um     0.96%    1.37%    chosen
-8 um          3-5 um   0.93-0.94%  1.50-1.51%
-7.5 um        1 um     0.98%    1.52%
-6 um          1 um     0.83%    1.30%
-5 um          1 um     0.78%    1.14%
-============  =======  =======  =======  =======
+============  =======  ===========  ===========  =============
+mesh pitch    offset   VDD          VSS          note
+============  =======  ===========  ===========  =============
+10 um         1 um     1.68%        2.34%        released mesh
+10 um         3-7 um   1.67-2.04%   2.47-2.78%
+9.5 um        1 um     1.70%        2.90%
+9 um          1 um     1.57%        2.61%
+8.5 um        1 um     1.02%        1.37%
+8 um          1 um     0.96%        1.37%        chosen
+8 um          3-5 um   0.93-0.94%   1.50-1.51%
+7.5 um        1 um     0.98%        1.52%
+6 um          1 um     0.83%        1.30%
+5 um          1 um     0.78%        1.14%
+============  =======  ===========  ===========  =============
 
 The probe ran on the placed top of run ``mend-newrun``, whose drop at
 10 um equals the released layout's. Widening the mesh straps to 1.8 um or
@@ -92,22 +92,24 @@ Run ``mend-dev-2``, on the build of the released layouts from this
 commit's scripts. Timing is the flow's, on OpenROAD's extraction, at the
 revision's clock; the drop is the flow's own, fed at the bump sites.
 
-=====================  ==========  ==========  ==========
-figure                 mend735     mend709     mend690
-=====================  ==========  ==========  ==========
-from                   final       eco709      eco690
-rounds                 1           2           2
-added                  135         135         135
-resized                9           20 + 29     29 + 72
-moved, removed         0           0           0
-touched, all rounds    144         155 + 29    164 + 72
-router violations      0           0           0
-setup before           +14.7 ps    +16.0 ps    +5.0 ps
-setup after            +1.6 ps     +7.0 ps     +8.8 ps
-hold FF after          +10.6 ps    +9.3 ps     +6.8 ps
-drop VDD, VSS          0.96, 1.37% 0.98, 1.40% 1.00, 1.42%
-drop before (10 um)    1.68, 2.34% 1.72, 2.39% 1.75, 2.43%
-=====================  ==========  ==========  ==========
+=====================  ============  ============  ============
+figure                 mend735       mend709       mend690
+=====================  ============  ============  ============
+from                   final         eco709        eco690
+rounds                 1             2             2
+added                  135           135           135
+resized                9             20 + 29       29 + 72
+moved, removed         0             0             0
+touched, mend rounds   144           155 + 29      164 + 72
+router violations      0             0             0
+setup before           +14.7 ps      +16.0 ps      +5.0 ps
+setup after            +1.6 ps       +7.0 ps       +8.8 ps
+hold FF after          +10.6 ps      +9.3 ps       +6.8 ps
+drop VDD, VSS          0.96, 1.37%   0.98, 1.40%   1.00, 1.42%
+drop before (10 um)    1.68, 2.34%   1.72, 2.39%   1.75, 2.43%
+flat setup, hold       +1.6, +6.0    +10.0, +6.0   +8.8, +5.9
+all rounds' sum        144 (0.32%)   344 (0.76%)   488 (1.08%)
+=====================  ============  ============  ============
 
 The patch rounds add 126 cells and 9 buffers beside drivers whose new
 loads lie far away, and rewire 24 pins (12 clock gate enables and three
@@ -120,6 +122,37 @@ The released DEFs came out of this build with the SHA-256 of release 1.1
 (``final``, ``eco709`` and ``eco690`` of both levels): the top's synthesis
 from the copy of rtl/ with the mend taken back gives the released netlist
 byte for byte.
+
+Sign-off
+--------
+
+Run ``mend-signoff-dev`` signed off the base revision on this build, one
+configuration at a time, ``-j 6``:
+
+.. code-block:: text
+
+   SIGNOFF PASS xeng_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN xeng_top (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+   OPEN  ir           0 of 2 items passed, 3421 s
+           fail drop/VDD: 3.5004 % (at most 2), 24.5 mV at u_slice1 (244.752, 396.024) [open: tool: ...]
+           fail drop/VSS: 4.0176 % (at most 2), 28.1 mV at u_slice3 (410.448, 129.52) [open: tool: ...]
+
+The top met 735 ps at SS with 5% OCV by 9.4 ps, on the mend's own end
+``u_dedisp.u_delay.run_left[0]`` to ``gen_stream[2].u_pwr_link.out_valid``,
+and hold at FF by 10.6 ps. The round's own timing read +1.6 ps on the same
+end; we have not found why the two differ. The frozen check passed against
+``final`` with the 136 listed registers (135 cells added, 9 resized, none
+moved or removed, 327 nets rerouted), the equivalence with the mended
+synthesis passed, the DRC deck's sampled windows gave no marker, and the
+top's power read 562.1 mW, as before the mend. Sign-off's drop check, with
+each slice's 132.9 mW on a node at its centre, fell from 3.74% and 4.46%
+on the 10 um mesh to 3.50% and 4.02%, and stays under its ``tool:`` rows.
+The slice's run included the new testbench run.
+
+The function checks of the top alone (run ``mend-function-dev``, ``--only
+lock,design,bench,coverage,mutants``) passed: 100% of lines and 99.05% of
+branches covered, mutants 96.7% (all) and 95% (control), with the two
+released survivors.
 
 Forced freeze revision
 ----------------------
@@ -145,8 +178,7 @@ this layout.
 Not done in this run
 --------------------
 
-- The sign-off runs of the mended revisions are in runs/README.rst and
-  the README where they were made. The ECO revision, the speed grade and
-  the forced freeze revision have not been signed off on their mended
-  layouts.
+- The ECO revision, the speed grade and the forced freeze revision have
+  not been signed off on their mended layouts, and their hand-off views
+  were not written.
 - The gate-level simulations of the testbench run only inside sign-off.

@@ -20,7 +20,7 @@ the engine mend's round, a functional ECO on its routed layout
 
 | revision | `clk` | layout | `xeng_slice` | `xeng_top` | run |
 |---|---|---|---|---|---|
-| base | 735 ps | slice `final`; top `mend735`, the mend's round on `final` | SIGNOFF PASS, 29 passed | @TOPVERDICT@ | mend-signoff-dev |
+| base | 735 ps | slice `final`; top `mend735`, the mend's round on `final` | SIGNOFF PASS, 29 passed | SIGNOFF OPEN, 30 passed, open: `ir` | mend-signoff-dev |
 | ECO | 709 ps | slice `eco709`; top `mend709`: 2 timing rounds, then the mend's round (`mend709_1`) and a repair | SIGNOFF PASS, 28 passed | not signed off since the mend | release-1.1 (slice) |
 | speed grade | 690 ps | slice `eco690`; top `mend690`: 2 more timing rounds, then the mend's round (`mend690_1`) and a repair | SIGNOFF PASS, 28 passed | not signed off since the mend | release-1.1 (slice) |
 | forced freeze | 709 ps | `freeze709`: the ECO revision's top with the FREEZE patch (round `freeze709_1`) and a repair (`freeze709`) | the ECO revision's | not signed off since the mend | -- |
@@ -64,14 +64,14 @@ the others) and two bits of the trigger record (Aladfar-XENG interface,
 Register map). It is a functional ECO on the ECO revision's routed top: the
 patch in `eco/freeze` applies to a copy of the RTL and testbench under
 `build/freeze`, and two rounds copy the patched cones into the layout and
-repair it ([runs/freeze709.rst](runs/freeze709.rst)). Its rounds now start
-from `mend709`; there the patch round misses 709 ps by 982.6 ps and
-the repair round by 598.2 ps (run mend-dev-2), on the multicycle paths from
-the ring reports to the forced record, whose cells the legalizer placed up
-to 77.8 um from where the round put them. The same rounds met 709 ps on
-the ECO revision's top before the mend (run freeze-dev-8). The cause has
-not been found, so the revision is open. Release 1.2, a clean-clone `make signoff` and
-`make handoff` of all four revisions, has not been run.
+repair it ([runs/freeze709.rst](runs/freeze709.rst)). Its rounds start from
+`mend709`, where the patch round misses 709 ps by 982.6 ps and the repair
+round by 598.2 ps (run mend-dev-2), on the multicycle paths from the ring
+reports to the forced record, whose cells the legalizer placed up to 77.8
+um from where the round put them. The same rounds met 709 ps on the ECO
+revision's top without the mend (run freeze-dev-8). The cause has not been
+found, so the revision is open. Release 1.2, a clean-clone `make signoff`
+and `make handoff` of all four revisions, has not been run.
 
 ## Status
 
@@ -103,7 +103,10 @@ Closed:
   does. Against views of the same layout from the router's extraction the
   largest arc differs by 8.56 ps.
 - The flow's final parasitics are OpenROAD's extraction, the one sign-off
-  runs, so the flow's final slack equals sign-off's.
+  runs, so the flow's final slack equals sign-off's on the layouts before
+  the mend. On the mended base top the round read +1.6 ps where sign-off
+  read +9.4 ps on the same end (`gen_stream[2].u_pwr_link.out_valid`);
+  that difference has not been explained.
 - The hand-off views of the revisions before the mend (`make handoff`, run
   release-1.1), with the top's L outline in its LEF and timing models
   within 4 ps of the routed top.
@@ -117,7 +120,10 @@ Open:
   revision, and their hand-off views, have not been run; the verdicts of
   release 1.1 belong to their layouts before the mend.
 - The top's static drop check of the sign-off command, which puts each
-  slice's load on a single node at its centre. @IRTEXT@ It is listed as a
+  slice's load on a single node at its centre. On the base revision's mended top, fed at the
+  16 um bump pads, it reads 3.50% on VDD and 4.02% on VSS at those nodes
+  (run mend-signoff-dev), against 2.0%; on the 10 um mesh every other node
+  read at most 1.5% (run `drop-feed-2`). It is listed as a
   fault of the command (`tool:` rows in [signoff/pending](signoff/pending)),
   and `make checks-ir checks-ir-eco` stands in, with the figures above.
 - The DRC deck runs on a sample of windows at each level (84 of 416 in the
@@ -154,6 +160,10 @@ the engine mend.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
+| setup at 735 ps, SS, 5% OCV, mended base top (sign-off) | >= 0 | -- | +9.4 ps | mend-signoff-dev |
+| hold at FF, mended base top (sign-off) | >= 0 | -- | +10.6 ps | mend-signoff-dev |
+| sign-off's frozen check, mended base top against `final` | 136 listed registers | -- | 135 added, 9 resized, 0 moved, 0 removed; 327 nets rerouted | mend-signoff-dev |
+| DRC markers beyond a stock block, sampled windows, mended base top | 0 | -- | 0 | mend-signoff-dev |
 | setup at 735 ps, mended top (flow, on sign-off's extraction) | >= 0 | -- | +1.6 ps | mend-dev-2 |
 | setup at 709 ps and 690 ps, mended tops (flow) | >= 0 | -- | +7.0 ps, +8.8 ps | mend-dev-2 |
 | hold at FF, mended tops at 735, 709 and 690 ps (flow) | >= 0 | -- | +10.6, +9.3, +6.8 ps | mend-dev-2 |
@@ -214,14 +224,16 @@ the tools, their versions and which one runs each step. Results go to
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks (below), ending with `N passed, N failed` |
-| `make signoff` | every level to GDS in all four revisions, the sign-off command on all seven configurations (the slice's beside the top's layout stages, the top's two at a time), then the project's own checks (`SIGNOFF_ARGS="--record -j 6"` passes options) |
+| `make signoff` | every level to GDS in all four revisions with the mend's rounds, the sign-off command on all seven configurations (the slice's beside the top's layout stages, the top's one at a time), then the project's own checks (`SIGNOFF_ARGS="--record -j 6"` passes options) |
 | `make synth` | synthesis of both levels |
 | `make final-slice gds-slice views-slice` | the slice from floorplan to routed database, GDS and timing views |
 | `make final-top gds-top` | the same for the top |
 | `make eco-revision` | the ECO rounds at 709 ps on both routed databases (one in the slice, two at the top), with GDS and the slice's views |
 | `make speed-revision` | the speed grade's rounds at 690 ps on the ECO revision's databases (one in the slice, two at the top), with GDS and the slice's views |
+| `make engine-synth mend-revisions` | the synthesis of rtl/ with the engine mend (into `build/engine`), and the mend's rounds on the three revisions' routed tops (`mend735`; `mend709_1` and `mend709`; `mend690_1` and `mend690`), with GDS |
+| `make equiv-mend check-mend-except` | each mend round's netlist against rtl/, and the configurations' frozen exceptions against the rounds' lists (`make mend-except` writes them) |
 | `make freeze-sources freeze-synth` | the forced freeze revision's patched copy of the RTL and testbench (patches in `eco/freeze`) under `build/freeze`, and its synthesis |
-| `make freeze-revision` | the forced freeze rounds on the ECO revision's routed top (`freeze709_1`, the patch, and `freeze709`, a repair), with GDS |
+| `make freeze-revision` | the forced freeze rounds on the ECO revision's mended top (`freeze709_1`, the patch, and `freeze709`, a repair), with GDS |
 | `make checks-freeze` | the forced freeze revision's own checks: four-state reset check on its RTL and netlist, latency assertions, equivalence with the patched RTL, scan shift, flat timing, slack, drop and SLVT share |
 | `make equiv` | equivalence of the last netlists with the RTL (`EQUIV_NETLIST_<level>=build/<level>/final_proof.v` for the routed ones) |
 | `make early` | the sign-off command's constraint and tap checks on the placed layouts |
@@ -234,16 +246,17 @@ the tools, their versions and which one runs each step. Results go to
 
 `.ci/run` installs what it needs and runs `make ci`. The landing checks run
 the testbench, coverage and mutants at both levels beside the full-size
-flow through routing and GDS, then early sign-off, equivalence of the
-routed netlists and the project's own checks on the base revision, each
-own check also on a bad input. They also run the forced freeze revision's
-patched testbench on its patched RTL, its four-state reset check and its
-latency assertions with their bad inputs. The ECO rounds and their sums
-are built by `make signoff` only. The landing checks passed 21 of 21 from
-a clean clone at commit 4ac9854 in 18 minutes with the machine to itself
-(run `ci-trial-12`), and 27 of 27 at commit 5d312ca in 24 minutes (run
-`ci-trial-15`); the commits after it change only `make signoff`'s kept
-files and the records.
+flow through routing and GDS, then the base revision's mend round and its
+proof against rtl/, early sign-off, equivalence of the routed netlists and
+the project's own checks on the base revision, each own check also on a
+bad input. They also run the forced freeze revision's patched testbench on
+its patched RTL, its four-state reset check and its latency assertions
+with their bad inputs. The ECO rounds, the ECO revisions' mend rounds and
+their sums are built by `make signoff` only. The landing checks passed 30
+of 30 from a clean clone at commit 8ba934e in 30 minutes (run
+`ci-trial-16`), and 30 of 30 at commit d6b983e in 28 minutes (run
+`ci-trial-17`); the commits after it change the records, the pending list
+and the README only.
 
 ## Documents
 
