@@ -396,7 +396,8 @@ SIGNOFF_CONFIGS = $(LEVELS) $(addsuffix -eco,$(LEVELS)) $(addsuffix -$(SPEED_STA
 signoff_configs = $(addprefix signoff-,$(1) $(1)-eco $(1)-$(SPEED_STAGE))
 signoff_kept = synth.v floorplan.odb grid.odb place.odb cts.odb groute.odb route.odb final.odb eco.odb final.gds \
 	$(ECO_STAGE)_1.odb $(ECO_STAGE)_1.gds $(ECO_STAGE).odb $(ECO_STAGE).gds $(SPEED_STAGE)_1.odb $(SPEED_STAGE).odb \
-	$(SPEED_STAGE).gds $(foreach stage,$(MEND_STAGES),$(stage).odb $(stage).gds) $(FREEZE_STAGE)_1.odb \
+	$(SPEED_STAGE).gds $(foreach stage,$(MEND_STAGES),$(stage).odb $(stage).gds) $(ECO_TOP_STAGE)_1.odb \
+	$(SPEED_TOP_STAGE)_1.odb $(FREEZE_STAGE)_1.odb \
 	$(FREEZE_STAGE).odb $(FREEZE_STAGE).gds
 signoff_keep = $(foreach level,$(LEVELS),$(foreach file,$(signoff_kept),-o build/$(level)/$(file)))
 
