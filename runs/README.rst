@@ -90,6 +90,7 @@ ci-trial-16            landing    --         --       --         --       --    
 ci-trial-17            landing    --         --       --         --       --        --        --   --
 mend-signoff-dev sl    sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
 mend-signoff-dev tp    sign-off   +9.4       0        --         --       +10.6 FF  --        0    4,798
+mend-signoff-dev se    sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
 =====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:

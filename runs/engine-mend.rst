@@ -126,12 +126,13 @@ byte for byte.
 Sign-off
 --------
 
-Run ``mend-signoff-dev`` signed off the base revision on this build, one
-configuration at a time, ``-j 6``:
+Run ``mend-signoff-dev`` signed off the base revision and the ECO
+revision's slice on this build, one configuration at a time, ``-j 6``:
 
 .. code-block:: text
 
    SIGNOFF PASS xeng_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xeng_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF OPEN xeng_top (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
    OPEN  ir           0 of 2 items passed, 3421 s
            fail drop/VDD: 3.5004 % (at most 2), 24.5 mV at u_slice1 (244.752, 396.024) [open: tool: ...]
@@ -147,7 +148,8 @@ synthesis passed, the DRC deck's sampled windows gave no marker, and the
 top's power read 562.1 mW, as before the mend. Sign-off's drop check, with
 each slice's 132.9 mW on a node at its centre, fell from 3.74% and 4.46%
 on the 10 um mesh to 3.50% and 4.02%, and stays under its ``tool:`` rows.
-The slice's run included the new testbench run.
+The slices' runs included the new testbench run; the ECO revision's slice
+met 709 ps by 20.2 ps and hold by 6.1 ps, as at release 1.1.
 
 The function checks of the top alone (run ``mend-function-dev``, ``--only
 lock,design,bench,coverage,mutants``) passed: 100% of lines and 99.05% of

@@ -21,14 +21,14 @@ the engine mend's round, a functional ECO on its routed layout
 | revision | `clk` | layout | `xeng_slice` | `xeng_top` | run |
 |---|---|---|---|---|---|
 | base | 735 ps | slice `final`; top `mend735`, the mend's round on `final` | SIGNOFF PASS, 29 passed | SIGNOFF OPEN, 30 passed, open: `ir` | mend-signoff-dev |
-| ECO | 709 ps | slice `eco709`; top `mend709`: 2 timing rounds, then the mend's round (`mend709_1`) and a repair | SIGNOFF PASS, 28 passed | not signed off since the mend | release-1.1 (slice) |
+| ECO | 709 ps | slice `eco709`; top `mend709`: 2 timing rounds, then the mend's round (`mend709_1`) and a repair | SIGNOFF PASS, 30 passed | not signed off since the mend | mend-signoff-dev (slice) |
 | speed grade | 690 ps | slice `eco690`; top `mend690`: 2 more timing rounds, then the mend's round (`mend690_1`) and a repair | SIGNOFF PASS, 28 passed | not signed off since the mend | release-1.1 (slice) |
 | forced freeze | 709 ps | `freeze709`: the ECO revision's top with the FREEZE patch (round `freeze709_1`) and a repair (`freeze709`) | the ECO revision's | not signed off since the mend | -- |
 
-The slices have no mend: their layouts and DEFs are release 1.1's, and the
-ECO revision's and the speed grade's slice verdicts are release 1.1's
-(run `release-1.1`, before the bench gained the run `dumprepeat`). The base
-slice was signed off again with it.
+The slices have no mend: their layouts and DEFs are release 1.1's. The
+base and ECO revisions' slices were signed off again with the testbench's
+new run `dumprepeat` (run mend-signoff-dev); the speed grade's slice
+verdict is release 1.1's, from before that run.
 
 Instances touched by the rounds, summed against the base layout (limit 3%
 a level; slice counts run release-1.1, top counts run mend-dev-2):
@@ -80,8 +80,9 @@ Closed:
 - Timing at 735, 709 and 690 ps at both levels, hold at FF, DRC, LVS,
   routing, power grid, equivalence, crossings, the testbench on RTL and
   netlists, and the outline (a locked goal on the die area), at sign-off
-  for the slice in every revision (release-1.1, and the base slice again
-  in mend-signoff-dev) and for the base revision's mended top
+  for the slice in every revision (release-1.1, and the base and ECO
+  revisions' slices again in mend-signoff-dev) and for the base revision's
+  mended top
   (mend-signoff-dev). The mended ECO revision and speed grade meet their
   clocks in the flow's own timing on sign-off's extraction (mend-dev-2).
 - The engine mend: the testbench's run `dumprepeat` fails on the engine
