@@ -135,4 +135,5 @@ change the records.
 Run ``ci-trial-17`` at commit d6b983e, with the repair rounds and the
 records, passed 30 of 30 in 28 minutes (1,699 s), while the machine also
 ran the end of the base revision's top sign-off. The commits after it
-change the records, the pending list and the README only.
+change the records, the pending list, the README and the list of layouts
+that ``make signoff`` keeps during its check steps only.
