@@ -1,9 +1,9 @@
 # ENGINE MEND
 # The engine mend (eco/engine/rtl.patch) drops a power stream's head of the current dump from a slice that
 # is done with that dump. rtl/ holds it. Every revision's top was laid out from the RTL before it, so a
-# round on each revision's routed top (MEND_STAGE_<revision>) adds the logic of the new drop term beside
-# the power links and builds the M8 and M9 mesh again at the round's pitch. Its netlist is proved equal to
-# the synthesis of rtl/.
+# round on each revision's routed top (MEND_STAGES) adds the logic of the new drop term beside the power
+# links and builds the M8 and M9 mesh again at the round's pitch. Its netlist is proved equal to the
+# synthesis of rtl/.
 ENGINE_DIR ?= build/engine
 ENGINE_SYNTH = $(ENGINE_DIR)/xeng_top/synth.v
 MEND_STAGES = $(BASE_TOP_STAGE) $(ECO_TOP_STAGE) $(SPEED_TOP_STAGE)
