@@ -88,6 +88,7 @@ mend-dev-2 mend690     routed     0 (+8.8)   0        --         --       +6.8 F
 mend-dev-2 freeze709   routed     --         --       -598       -8,881   +6.6 FF   --        0    --
 ci-trial-16            landing    --         --       --         --       --        --        --   --
 ci-trial-17            landing    --         --       --         --       --        --        --   --
+ci-trial-18            landing    --         --       --         --       --        --        --   --
 mend-signoff-dev sl    sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
 mend-signoff-dev tp    sign-off   +9.4       0        --         --       +10.6 FF  --        0    4,798
 mend-signoff-dev se    sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
@@ -101,7 +102,7 @@ Records:
 - ``top-rtl-channels.rst``: the RTL change after run 11 and run 12
 - ``route.rst``: clock trees, routing and GDS of both levels
 - ``signoff-1.rst``: the first whole sign-off run of each level
-- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-17``
+- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-18``
 - ``signoff-3.rst``: both levels rebuilt and signed off whole in a clean clone
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
 - ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone

@@ -137,3 +137,6 @@ records, passed 30 of 30 in 28 minutes (1,699 s), while the machine also
 ran the end of the base revision's top sign-off. The commits after it
 change the records, the pending list, the README and the list of layouts
 that ``make signoff`` keeps during its check steps only.
+
+Run ``ci-trial-18`` at commit 5780f5c passed 30 of 30 in 29 minutes (1,713
+s). The one commit after it changes a comment of ``flow/engine.mk``.

@@ -256,9 +256,9 @@ with their bad inputs. The ECO rounds, the ECO revisions' mend rounds and
 their sums are built by `make signoff` only. The landing checks passed 30
 of 30 from a clean clone at commit 8ba934e in 30 minutes (run
 `ci-trial-16`), and 30 of 30 at commit d6b983e in 28 minutes (run
-`ci-trial-17`); the commits after it change the records, the pending list,
-the README and the list of layouts that `make signoff` keeps during its
-check steps only.
+`ci-trial-17`), and 30 of 30 at commit 5780f5c in 29 minutes (run
+`ci-trial-18`); the commits after it change a comment and the records
+only.
 
 ## Documents
 
