@@ -253,15 +253,139 @@ proc mean_place {inst placed_only} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
+# SIDES OF THE MACROS
+# A round may ask (${eco_stage}_outside_macros) that a new cell whose place falls on a hard macro move
+# beside the macro's edge that faces the released cells its cone ends at. A cone whose sources lie on both
+# sides of a block then gathers on its registers' side, and a far source crosses the block once, on the
+# buffer beside its driver. Without it, the legalizer puts each such cell on whichever side has the
+# nearer free site, and a cone's chain crosses the block at every step.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set core_box [$block getCoreArea]
+set core_limits [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+set outside_margin [expr {[$block getDbUnitsPerMicron]}]
+# The macro whose outline, widened by a micron, holds the place.
+proc macro_at {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $::outside_margin && $x < $x1 + $::outside_margin
+        && $y > $y0 - $::outside_margin && $y < $y1 + $::outside_margin} {
+      return $box
+    }
+  }
+  return {}
+}
+# Distance between two places as a wire must run: around a macro that lies between them, when each
+# faces one of its opposite sides.
+proc wire_distance {px py qx qy} {
+  set distance [expr {abs($px - $qx) + abs($py - $qy)}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {(($px <= $x0 && $qx >= $x1) || ($qx <= $x0 && $px >= $x1))
+        && $py > $y0 && $py < $y1 && $qy > $y0 && $qy < $y1} {
+      set distance [expr {max($distance, abs($px - $qx) + min(2 * $y1 - $py - $qy, $py + $qy - 2 * $y0))}]
+    } elseif {(($py <= $y0 && $qy >= $y1) || ($qy <= $y0 && $py >= $y1))
+        && $px > $x0 && $px < $x1 && $qx > $x0 && $qx < $x1} {
+      set distance [expr {max($distance, abs($py - $qy) + min(2 * $x1 - $px - $qx, $px + $qx - 2 * $x0))}]
+    }
+  }
+  return $distance
+}
+
+# A place on a macro moves to the point beside one of its edges, inside the core and off every macro, that
+# is nearest by wire_distance to the cell's cone ends, or to its placed neighbours where it has none.
+proc outside_macros {inst place} {
+  if {!$::place_outside_macros || $place eq {}} {
+    return $place
+  }
+  lassign $place x y
+  set box [macro_at $x $y]
+  if {$box eq {}} {
+    return $place
+  }
+  lassign $::core_limits cx0 cy0 cx1 cy1
+  set m $::outside_margin
+  lassign $box x0 y0 x1 y1
+  set neighbours [dict get $::cone_ends [$inst getName]]
+  if {[llength $neighbours] == 0} {
+    foreach other [net_cells $inst] {
+      if {[$other getPlacementStatus] in {PLACED LOCKED FIRM FIXED} && ![[$other getMaster] isBlock]} {
+        lappend neighbours [$other getLocation]
+      }
+    }
+  }
+  set best $place
+  set best_cost 1e30
+  foreach candidate [list [list [expr {$x0 - $m}] $y] [list [expr {$x1 + $m}] $y] \
+      [list $x [expr {$y0 - $m}]] [list $x [expr {$y1 + $m}]]] {
+    lassign $candidate px py
+    if {$px < $cx0 || $px > $cx1 || $py < $cy0 || $py > $cy1 || [macro_at $px $py] ne {}} {
+      continue
+    }
+    set cost 0
+    foreach neighbour $neighbours {
+      set cost [expr {$cost + [wire_distance $px $py {*}$neighbour]}]
+    }
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+# The places of the released cells that a new cell's cone ends at: the loads of its output nets that are
+# not new, and those of the new cells that it drives.
+proc cone_end_places {inst} {
+  set name [$inst getName]
+  if {[dict exists $::cone_ends $name]} {
+    return [dict get $::cone_ends $name]
+  }
+  dict set ::cone_ends $name {}
+  set places {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set load [$other getInst]
+      if {$load eq $inst || [$other isOutputSignal]} {
+        continue
+      }
+      if {[dict exists $::new_places [$load getName]]} {
+        foreach place [cone_end_places $load] {
+          dict set places $place 1
+        }
+      } elseif {[$load getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
+        dict set places [$load getLocation] 1
+      }
+    }
+  }
+  dict set ::cone_ends $name [dict keys $places]
+  return [dict keys $places]
+}
+set place_outside_macros [expr {[info exists ${eco_stage}_outside_macros] && [set ${eco_stage}_outside_macros]}]
+
 set new_places {}
 foreach inst $added_cells {
   dict set new_places [$inst getName] 1
+}
+set cone_ends {}
+if {$place_outside_macros} {
+  foreach inst $added_cells {
+    cone_end_places $inst
+  }
 }
 set unplaced $added_cells
 for {set pass 0} {$pass < 8 && [llength $unplaced] > 0} {incr pass} {
   set waiting {}
   foreach inst $unplaced {
-    set place [mean_place $inst [expr {$pass == 0}]]
+    set place [outside_macros $inst [mean_place $inst [expr {$pass == 0}]]]
     if {$place eq {}} {
       lappend waiting $inst
       continue
@@ -276,7 +400,7 @@ if {[llength $unplaced] > 0} {
 }
 for {set pass 0} {$pass < 30} {incr pass} {
   foreach inst $added_cells {
-    $inst setLocation {*}[mean_place $inst 0]
+    $inst setLocation {*}[outside_macros $inst [mean_place $inst 0]]
   }
 }
 

@@ -135,6 +135,9 @@ set eco690_area_price 20
 # The forced freeze revision takes two rounds. The first (freeze709_1) patches the 709 ps layout and
 # repairs only what the patch leaves short, to a small margin, so that it touches few cells beyond its
 # own. The second repairs what the first round's extracted layout still misses, as the timing rounds do.
+# Its cone compares the ring reports of all four slices, whose links lie on both sides of u_slice2, so
+# the first round moves a new cell that falls on a macro to the side that faces its cone's registers.
+set freeze709_1_outside_macros 1
 set freeze709_1_setup_margin 5
 set freeze709_1_hold_margin 0
 set freeze709_setup_margin 5
