@@ -124,7 +124,8 @@ $(eval $(call routing_stage,$(SLICE_DIR),groute,cts,groute,$(slice_env),$(slice_
 $(eval $(call routing_stage,$(SLICE_DIR),route,groute,route,$(slice_env),$(slice_settings),$(SLICE_SDC)))
 $(eval $(call routing_stage,$(SLICE_DIR),finish,route,final,$(slice_env),$(slice_settings) $(LAYOUT_DIR)/memory_vias.tcl $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl,$(SLICE_SDC)))
 $(eval $(call routing_stage,$(SLICE_DIR),eco,final,eco,$(slice_env),$(slice_settings) $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl,$(SLICE_SDC)))
-$(eval $(call routing_stage,$(TOP_DIR),cts,place,cts,$(top_env),$(top_settings),$(TOP_SDC)))
+# From the clock tree on, the top also times the slices at the fast corner.
+$(eval $(call routing_stage,$(TOP_DIR),cts,place,cts,$(top_env),$(top_settings),$(TOP_SDC) $(SLICE_VIEWS)/xeng_slice_FF.lib))
 $(eval $(call routing_stage,$(TOP_DIR),groute,cts,groute,$(top_env),$(top_settings),$(TOP_SDC)))
 $(eval $(call routing_stage,$(TOP_DIR),route,groute,route,$(top_env),$(top_settings),$(TOP_SDC)))
 $(eval $(call routing_stage,$(TOP_DIR),finish,route,final,$(top_env),$(top_settings) $(LAYOUT_DIR)/memory_vias.tcl $(LAYOUT_DIR)/parasitics.tcl $(LAYOUT_DIR)/extract.tcl,$(TOP_SDC)))
