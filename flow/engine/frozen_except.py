@@ -2,6 +2,9 @@ import argparse
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+from marker_block import replace_block  # noqa: E402
+
 BEGIN = "# BEGIN MEND EXCEPT"
 END = "# END MEND EXCEPT"
 
@@ -24,11 +27,10 @@ block += ["]", END]
 failed = False
 for config in args.configs:
     text = Path(config).read_text()
-    if text.count(BEGIN) != 1 or text.count(END) != 1:
-        sys.exit(f"FAIL {config}: no single block between '{BEGIN}' and '{END}'")
-    begin = text.index(BEGIN)
-    end = text.index(END) + len(END)
-    updated = text[:begin] + "\n".join(block) + text[end:]
+    try:
+        updated = replace_block(text, BEGIN, END, block, config)
+    except ValueError as error:
+        sys.exit(f"FAIL {error}")
     if args.check:
         if updated != text:
             print(f"FAIL {config}: its exceptions are not the {len(names)} registers that the round changes; "

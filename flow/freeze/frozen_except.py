@@ -4,6 +4,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
 from eco_moves import components  # noqa: E402
+from marker_block import replace_block  # noqa: E402
 
 BEGIN = "# BEGIN FROZEN EXCEPT"
 END = "# END FROZEN EXCEPT"
@@ -35,11 +36,10 @@ block += [f'  "{name}",' for name in names]
 block += ["]", END]
 
 text = Path(args.config).read_text()
-if text.count(BEGIN) != 1 or text.count(END) != 1:
-    sys.exit(f"{args.config}: no single block between '{BEGIN}' and '{END}'")
-begin = text.index(BEGIN)
-end = text.index(END) + len(END)
-updated = text[:begin] + "\n".join(block) + text[end:]
+try:
+    updated = replace_block(text, BEGIN, END, block, args.config)
+except ValueError as error:
+    sys.exit(f"FAIL {error}")
 if args.check:
     if updated != text:
         sys.exit(f"FAIL {args.config}: its exceptions are not the {len(names)} cells that the rounds changed; "

@@ -4,12 +4,6 @@ source [file dirname [info script]]/round.tcl
 set ::clock_tree_built 1
 # A round starts from the routed database ECO_FROM (default: final), and a later round from the one before.
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
-# A revision's own constraints (EXTRA_SDC) come on top of the level's, each time those are read.
-proc read_extra_constraints {} {
-  foreach sdc [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : {}}] {
-    read_sdc $sdc
-  }
-}
 
 read_stage $eco_from
 read_extra_constraints
@@ -83,21 +77,6 @@ check_placement -verbose
 count_round $before $eco_max_move
 
 run_hooks eco_end
-write_stage $eco_stage
-write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/$eco_stage.v
 
-# PARASITICS
-extract_view_parasitics $eco_stage
-extract_stage $eco_stage
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/$eco_stage.spef
-}
-refresh_port_budgets
-read_extra_constraints
-
-# REPORTS
-report_route_violations $reports/${eco_stage}_drc.rpt
-report_timing_at ${eco_stage}_after $eco_period
-report_stage $eco_stage
-report_clock_tree $eco_stage
-report_ir_drop $eco_stage
+# WRITE, EXTRACT AND REPORT
+finish_round $eco_stage $eco_period

@@ -9,12 +9,6 @@ set ::clock_tree_built 1
 set eco_from $::env(ECO_FROM)
 set eco_stage $::env(ECO_STAGE)
 set eco_period $::env(CLK_PERIOD)
-# A revision's own constraints (EXTRA_SDC) come on top of the level's, each time those are read.
-proc read_extra_constraints {} {
-  foreach sdc [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : {}}] {
-    read_sdc $sdc
-  }
-}
 
 read_stage $eco_from
 read_extra_constraints
@@ -560,21 +554,5 @@ check_placement -verbose
 # COUNT
 count_round $before $eco_max_move
 
-write_stage $eco_stage
-write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/$eco_stage.v
-
-# PARASITICS
-extract_view_parasitics $eco_stage
-extract_stage $eco_stage
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/$eco_stage.spef
-}
-refresh_port_budgets
-read_extra_constraints
-
-# REPORTS
-report_route_violations $reports/${eco_stage}_drc.rpt
-report_timing_at ${eco_stage}_after $eco_period
-report_stage $eco_stage
-report_clock_tree $eco_stage
-report_ir_drop $eco_stage
+# WRITE, EXTRACT AND REPORT
+finish_round $eco_stage $eco_period

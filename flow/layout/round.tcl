@@ -100,3 +100,29 @@ proc count_round {before max_move} {
     error [format "a cell moved %.2f um, over the limit of %s um" $farthest $max_move]
   }
 }
+
+# A revision's own constraints (EXTRA_SDC) come on top of the level's, each time those are read.
+proc read_extra_constraints {} {
+  foreach sdc [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : {}}] {
+    read_sdc $sdc
+  }
+}
+
+# The end of a round: its layout and netlist are written and extracted, its extraction is read back with
+# the constraints, and the reports are written from it.
+proc finish_round {stage period} {
+  write_stage $stage
+  write_verilog -remove_cells [get_lib_cells $::filler_cells] $::build_dir/$stage.v
+  extract_view_parasitics $stage
+  extract_stage $stage
+  foreach corner $::corners {
+    read_spef -corner $corner $::build_dir/$stage.spef
+  }
+  refresh_port_budgets
+  read_extra_constraints
+  report_route_violations $::build_dir/reports/${stage}_drc.rpt
+  report_timing_at ${stage}_after $period
+  report_stage $stage
+  report_clock_tree $stage
+  report_ir_drop $stage
+}
