@@ -2,8 +2,8 @@ Aladfar-XENG test plan
 ======================
 
 The testbench ``xeng_tb`` drives ``xeng_top`` through its ports only and
-compares every output against a bit-exact reference model. We wrote the
-model and the bench from Aladfar-XENG specification and Aladfar-XENG
+compares every output against a bit-exact reference model. The model and
+the bench were written from Aladfar-XENG specification and Aladfar-XENG
 interface, without the RTL, so that the two are independent. The bench is
 ``tb/xeng_tb.sv`` and the model ``tb/xeng_model.sv``. The bench imports
 ``xeng_pkg`` for ``TILE_COLS``, and the model supports 8 and 4 columns.
@@ -338,9 +338,9 @@ mutant of the top draw, whose feedback toggles the flag in every cycle of a
 frame. A freeze of two cycles or more always meets it high, so only a
 freeze of one cycle shows it.
 
-We found no behaviour at the ports, within the rules of Aladfar-XENG
+No behaviour was found at the ports, within the rules of Aladfar-XENG
 interface, that tells the remaining survivors from the design. For each of
-them we also compared every output in every cycle of all ten runs against
+them every output in every cycle of all ten runs was also compared against
 the unmutated design. Only the accumulator memory check moved anything.
 
 - Fetch ``word_first`` without reset. It loads ``read_first`` in every
@@ -365,7 +365,7 @@ the unmutated design. Only the accumulator memory check moved anything.
   would follow the one before by three cycles, which happens only after an
   earlier item was held up. Words, their order and the ring contents stay the
   same. The documents fix no cycle for a visibility word or a ring write,
-  so we do not check one. The outputs of the gap, trigger and resets runs
+  so the bench does not check one. The outputs of the gap, trigger and resets runs
   move by a cycle here and there.
 - Snapshot busy term without ``out_left[3]``. Busy also holds while
   ``pwr_valid`` is 1, and ``pwr_valid`` stays 1 from the first band loaded
@@ -542,7 +542,7 @@ top    control logic  19      14   band power pick enable stuck at 1
 =====  =============  ======  ===  ======================================
 
 The survivors are those of the released bench. The draw reaches little of
-the new logic, so we also ran mutants of our own there, against the two
+the new logic, so mutants of the project's own also ran there, against the two
 new runs and the register run:
 
 ===========================================  ==============================

@@ -24,9 +24,9 @@ The outline goal of the same run reads "no figure die_area_um2", since
 Drop check fed at the bumps (runs drop-feed-1 and drop-feed-2)
 --------------------------------------------------------------
 
-Sign-off's drop check fed the top over every M9 strap. We gave both top
-configurations ``[power] sources`` at the bump sites that the finish stage
-places (``make bump-sources``), and ran ``--only ir`` on both revisions.
+Sign-off's drop check fed the top over every M9 strap. Both top configurations
+now give ``[power] sources`` at the bump sites that the finish stage
+places (``make bump-sources``), and ``--only ir`` ran on both revisions.
 
 =========================  ========  ========  =================  =====================
 run                        VDD       VSS       worst node         worst other node

@@ -35,8 +35,8 @@ into ``current_dump[4]`` starts at ``current_dump[6]`` and passes 13 cells,
 Placement in release-1.0
 ------------------------
 
-We read the positions from ``build/xeng_top/place.def`` of release-1.0 (cell
-centres, um) and timed the same placed database once at SS with placement
+The positions were read from ``build/xeng_top/place.def`` of release-1.0 (cell
+centres, um), and the same placed database was timed once at SS with placement
 estimates and ideal clocks, as the place stage does. That session read the
 stage's worst slack of +33.6 ps.
 
@@ -152,7 +152,7 @@ global placement, so whichever of these paths leads decides where the links
 go. In release-1.0 the worst path at placement was a channel path (+33.6 ps),
 so a change of a few picoseconds on the slice arcs can reorder the list.
 
-We think that in layout trial 6 at least one link, or the loop's logic, moved
+The likely cause is that in layout trial 6 at least one link, or the loop's logic, moved
 away from the cluster above, and that the loop took wire it has no room for.
 At the 31 to 42 ps a buffer that the ``u_slice3`` path shows, eleven buffers
 cost more than the 114.4 ps that ``current_dump[4]`` has in release-1.0. The
@@ -201,7 +201,7 @@ What was not checked
 - Layout trial 6 kept no placed layout. Its cell positions, its failing path
   and the eleven buffers were not seen, and the figures come from its log and
   from the record Final extraction.
-- We did not compare the slice views of layout trial 6 with release-1.0, so
+- The slice views of layout trial 6 were not compared with release-1.0, so
   which arcs on the ``pwr_dump`` and ``ring_dump`` paths moved is not known.
 - No re-placement was run, and none of the options was tried.
 - Timing was read at SS only, on placement estimates with ideal clocks. Hold

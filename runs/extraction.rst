@@ -4,7 +4,7 @@ Final extraction
 The flow's final slack at the top read +41.1 ps at 735 ps where sign-off
 read +14.8 ps on the same layout (``signoff-5``), so the ECO rounds had to
 read sign-off's extraction and the flow's own figure could not be used for
-decisions. We compared the two SPEFs net by net on copies of the routed
+decisions. The two SPEFs were compared net by net on copies of the routed
 layouts of ``signoff-5``.
 
 Cause

@@ -10,7 +10,7 @@ as they were.
 Paths at 690 ps
 ---------------
 
-We timed the released layouts at 690 ps on sign-off's extraction
+The released layouts were timed at 690 ps on sign-off's extraction
 (``flow/layout/eco_paths.tcl``, setup at SS) and sorted the 50 worst
 endpoints of each level by the start and end of their paths. Run
 ``grade-paths``:
@@ -123,8 +123,8 @@ tile (23), at +17.4 ps and more.
 Views
 -----
 
-The slice's 690 ps views read OpenROAD's extraction of ``eco690``. We wrote
-the same views once more from the router's extraction of the same layout
+The slice's 690 ps views read OpenROAD's extraction of ``eco690``. The same views
+were written once more from the router's extraction of the same layout
 (a scratch run, not part of the flow) and compared every arc
 (``flow/checks/compare_views.py``):
 
@@ -235,7 +235,7 @@ Released revisions
 ------------------
 
 The scripts that build the speed grade also build the two released
-revisions, so we rebuilt them from a clean clone. Run ``ci-trial-10``
+revisions, so they were rebuilt from a clean clone. Run ``ci-trial-10``
 (the landing checks at the tree of commit 38f4e72) built both base layouts,
 and run ``eco709-rebuild`` then ran ``make eco-revision`` in the same
 clone. Every DEF has the SHA-256 of release-1.0::
