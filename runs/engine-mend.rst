@@ -20,12 +20,12 @@ on VSS, over the top's 2.0%.
 Choice of layout
 ----------------
 
-We tried a new run first. The mended RTL, synthesized and laid out from
+A new run came first. The mended RTL, synthesized and laid out from
 the floorplan on, gave a top whose global route left 2 gcell edges over
 capacity in the central channel and whose setup at 735 ps read -14.6 ps at
 global route (run ``mend-newrun``). Noise of this size in the top's
-placement is known (runs/top-place.rst), so we kept the released
-placements and patched the mend into each revision's routed top, as the
+placement is known (runs/top-place.rst), so the released placements
+were kept and the mend was patched into each revision's routed top, as the
 forced freeze patch was made.
 
 The grid followed the same reasoning. A probe of the drop on the placed
@@ -52,7 +52,7 @@ The probe ran on the placed top of run ``mend-newrun``, whose drop at
 the M7 straps to 1 um read 2.10%, and halving the M7 pitch 1.95%. The
 figure depends on the pitch and on where the straps fall against the
 bumps: from 9 um up it stays over 2.3%, and from 8.5 um down under 1.6% at
-every offset tried. We took 8 um, which keeps 2.4 um between straps. M8 and M9 carry no
+every offset tried. The mesh takes 8 um, which keeps 2.4 um between straps. M8 and M9 carry no
 signal at the top. Building the grid stage at 8 um instead moved 20,289 of
 the 36,033 placed cells and missed 735 ps by 1.5 ps in the final stage
 (run ``mesh-grid8``), so the round builds the mesh again on the routed
@@ -141,7 +141,14 @@ revision's slice on this build, one configuration at a time, ``-j 6``:
 The top met 735 ps at SS with 5% OCV by 9.4 ps, on the mend's own end
 ``u_dedisp.u_delay.run_left[0]`` to ``gen_stream[2].u_pwr_link.out_valid``,
 and hold at FF by 10.6 ps. The round's own timing read +1.6 ps on the same
-end; we have not found why the two differ. The frozen check passed against
+end. The two reports of that path agree within 0.3 ps at every stage but
+one: ``_21462_`` (OA33x2_ASAP7_75t_SL, its inputs A1 to A3 on one net from
+``_21461_``) reads 55.5 ps in the flow's report and 48.1 ps in sign-off's,
+with the same load (3.2 fF) and input slew (29.8 and 29.7 ps). A session
+of the flow's timing on ``mend735`` (run ``timing-gap``) read that stage through A3 at 55.3 ps
+with the flow's SPEF and with sign-off's alike, so the gap is not in the
+wires; sign-off's report does not name the input pin it times through,
+and why its delay is shorter is not known. The frozen check passed against
 ``final`` with the 136 listed registers (135 cells added, 9 resized, none
 moved or removed, 327 nets rerouted), the equivalence with the mended
 synthesis passed, the DRC deck's sampled windows gave no marker, and the
@@ -159,23 +166,73 @@ released survivors.
 Forced freeze revision
 ----------------------
 
-The forced freeze rounds now start from ``mend709``. The patch round adds
-740 cells and removes 65, and the legalizer put 101 of the new cells more
-than 12 rows from where the round placed them, one by 77.8 um. It misses
-709 ps by 982.6 ps, and the repair round (38 resized) by 598.2 ps, on the
-three-cycle paths from the ring reports (``ring_dump_link``) to
-``u_trigger.record_dump``, whose wires run through chains of slew buffers
-between the scattered cone cells::
+The forced freeze rounds now start from ``mend709``. In run ``mend-dev-2``
+the patch round added 740 cells and removed 65, and the legalizer put 101
+of the new cells more than 12 rows from where the round placed them, one
+by 77.8 um. It missed 709 ps by 982.6 ps, and the repair round (38
+resized) by 598.2 ps, on the three-cycle paths from the ring reports
+(``ring_dump_link``) to ``u_trigger.record_dump``::
 
    timing freeze709_1_after 709 ps: WNS -982.6 ps, TNS -14749.5 ps
    timing freeze709_after 709 ps: WNS -598.2 ps, TNS -8881.2 ps
 
-On the ECO revision's top before the mend the same rounds met 709 ps with
-about a hundred cells legalized up to 72 um away (run ``freeze-dev-8``).
-We have not found what makes the difference, so the forced freeze revision
-stays open. The rounds sum to 1,187 touched instances (2.64%) with the 709
-ps and mend rounds, within 3%, and the frozen exceptions were written from
-this layout.
+The worst path of the patch round, cell by cell from the layout: the
+compare reads the link registers of slices 0 and 1 at x = 160 um, y = 440
+um, of slice 2 at x = 162 um, y = 80 um, and of slice 3 at x = 326 um, y =
+126 um, on the far side of ``u_slice2`` (x = 168 to 322 um, y = 2 to 257
+um), and ends at the record near x = 140 um, y = 160 um. The round puts a
+new cell at the mean place of its neighbours, which for a cell with inputs
+on both sides of ``u_slice2`` lies on the slice, and the legalizer then
+moves it to whichever edge has the nearer free site. The compare's chain
+of cells went from one side of the slice to the other at nearly every
+step: six crossings on the worst path, each a wire around the slice's
+north end (y = 258 um) with three or four slew buffers, some 120 ps each.
+The mend's rounds had taken free sites beside the engine, which is how the
+layout before the mend differed, but any such tie can fall either way.
+
+Trials of the patch round alone, on ``mend709``, with the round's script
+under a scratch stage name, each from the same patch:
+
+===============  =================================================  ==============
+run              change                                             setup at 709 ps
+===============  =================================================  ==============
+freeze-place-1   a place on a macro moves to its nearest edge,      -675.8 ps
+                 in every placement pass
+freeze-place-2   to the edge nearest its placed neighbours by a     -462.3 ps
+                 distance that runs around a macro in between
+freeze-place-3   to the edge nearest the released cells its cone    +7.1 ps
+                 ends at, by the same distance
+===============  =================================================  ==============
+
+- freeze-place-1 and -2: fewer cells were legalized far (no warning of
+  moves over 12 rows), but the chain still changed sides: cells next to a
+  slice-3 link, placed beside it, pulled the next stage to the east edge,
+  and its successor went back west.
+- freeze-place-3: every cell that falls on a macro goes to the side of its
+  cone's registers, so the links of slice 3 cross the slice once each, on
+  the buffer beside the driver that the round already adds. The repair
+  needed 6 resizes; 2 cells moved more than 12 rows, the farthest 3.4 um.
+
+The patch round takes the third rule where a round's settings ask for it
+(``freeze709_1_outside_macros``); the mend rounds do not, so their layouts
+are unchanged. Run ``mend-dev-3`` built the revision with it::
+
+   eco: 766 instances touched (701 added, 0 resized, 0 moved, 65 removed), 1.70% of 45163, farthest move 0.00 um
+   timing freeze709_1_after 709 ps: WNS 0.0 ps, TNS 0.0 ps, worst slack 7.1 ps
+   eco: 0 instances touched (0 added, 0 resized, 0 moved, 0 removed), 0.00% of 45799, farthest move 0.00 um
+   timing freeze709 709 ps: WNS 0.0 ps, TNS 0.0 ps, worst slack 7.1 ps
+   timing freeze709 hold FF: worst slack 6.6 ps
+
+Its own checks on that build (``make checks-freeze check-eco-rounds-freeze
+check-frozen-except``): the round's netlist is equivalent to the patched
+RTL; 20 chains and 65,908 flops shift; no unknown control output after
+reset on the patched RTL and on the round's netlist; the latency
+assertions pass in the trigger and freeze runs; flat timing at 709 ps
+reads setup +7.5 ps and hold +6.0 ps at FF; the flow's drop reads 0.98% on
+VDD and 1.40% on VSS with each slice at 184.0 mW; SLVT is 10.5% of cells;
+the rounds sum to 1,110 touched instances (2.47%, limit 3%), 25 cells away
+from the base layout, farthest 1.67 um. The frozen exceptions are the 65
+removed cells and the 11 added flops (``make frozen-except``).
 
 Not done in this run
 --------------------
