@@ -4,7 +4,7 @@ Runs
 One row per run that reached a stage worth keeping. Times are setup slack at
 SS with 5% OCV and the SDC's uncertainty, at 735 ps unless the column says
 709 ps, with the worst slack in brackets where WNS
-is 0. The speed grade's rows (``grade-*``, ``release-1.1 *-690`` and ``mend-dev-2 mend690``) are at 690 ps throughout. The
+is 0. The speed grade's rows (``grade-*``, ``release-1.1 *-690``, ``mend-dev-2 mend690`` and ``mend-signoff-dev-2 s6`` and ``t6``) are at 690 ps throughout. The
 forced freeze rows (``freeze-*``) are the top alone. Placement figures
 use estimated wires, so hold is not timed before the clock tree. Routed
 figures are the flow's own, with parasitics extracted from the routed
@@ -89,9 +89,18 @@ mend-dev-2 freeze709   routed     --         --       -598       -8,881   +6.6 F
 ci-trial-16            landing    --         --       --         --       --        --        --   --
 ci-trial-17            landing    --         --       --         --       --        --        --   --
 ci-trial-18            landing    --         --       --         --       --        --        --   --
+ci-trial-19            landing    --         --       --         --       --        --        --   --
+clean-rebuild-1        rebuild    --         --       --         --       --        --        --   --
 mend-signoff-dev sl    sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
 mend-signoff-dev tp    sign-off   +9.4       0        --         --       +10.6 FF  --        0    4,798
 mend-signoff-dev se    sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
+freeze-place-1         routed     --         --       -676       -9,761   +6.6 FF   --        0    --
+freeze-place-2         routed     --         --       -462       -6,624   +6.6 FF   --        0    --
+freeze-place-3         routed     --         --       0 (+7.1)   0        +6.6 FF   --        0    --
+mend-dev-3 freeze709   routed     --         --       0 (+7.1)   0        +6.6 FF   --        0    --
+mend-signoff-dev-2 s6  sign-off   +16.3      0        --         --       +5.9 FF   --        0    9,670
+mend-signoff-dev-2 te  sign-off   --         --       +7.4       0        +6.7 FF   --        0    4,804
+mend-signoff-dev-2 t6  sign-off   +9.1       0        --         --       +6.8 FF   --        0    4,806
 =====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
@@ -102,7 +111,7 @@ Records:
 - ``top-rtl-channels.rst``: the RTL change after run 11 and run 12
 - ``route.rst``: clock trees, routing and GDS of both levels
 - ``signoff-1.rst``: the first whole sign-off run of each level
-- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-18``
+- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-19``
 - ``signoff-3.rst``: both levels rebuilt and signed off whole in a clean clone
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
 - ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone
@@ -114,4 +123,4 @@ Records:
 - ``dump-loop.rst``: why the top's placement moved in layout trial 6, and what a re-placement needs
 - ``release-1.1.rst``: release 1.1, all three revisions built and signed off whole from a clean clone, with their hand-off and the comparison of the released revisions (run ``rel10-check``)
 - ``freeze709.rst``: the forced freeze revision's patch, its rounds ``freeze-dev-1`` to ``-8`` on the ECO revision's top, and their checks
-- ``engine-mend.rst``: the engine mend, the choice of a round on each routed top over a new run (``mend-newrun``), the mesh probe and its grid-stage trial (``mesh-probe``, ``mesh-grid8``), and the rounds of ``mend-dev-1`` and ``mend-dev-2``
+- ``engine-mend.rst``: the engine mend, the choice of a round on each routed top over a new run (``mend-newrun``), the mesh probe and its grid-stage trial (``mesh-probe``, ``mesh-grid8``), the rounds of ``mend-dev-1`` and ``mend-dev-2``, the forced freeze placement trials (``freeze-place-1`` to ``-3``) and ``mend-dev-3``, the base top's slack gap (``timing-gap``), the clean rebuild ``clean-rebuild-1`` and the sign-off runs ``mend-signoff-dev`` and ``mend-signoff-dev-2``

@@ -234,10 +234,62 @@ the rounds sum to 1,110 touched instances (2.47%, limit 3%), 25 cells away
 from the base layout, farthest 1.67 um. The frozen exceptions are the 65
 removed cells and the 11 added flops (``make frozen-except``).
 
-Not done in this run
---------------------
+Clean rebuild
+-------------
 
-- The ECO revision, the speed grade and the forced freeze revision have
-  not been signed off on their mended layouts, and their hand-off views
-  were not written.
+Run ``clean-rebuild-1`` built commit 8196ccf in a clean clone with an
+empty build folder (``make mend-revisions freeze-revision``, 1 h 36 min
+beside sign-off runs). Every stage's DEF of both levels came out with the
+SHA-256 of the build that was signed off, from ``final`` through the
+timing, mend and forced freeze rounds; the GDS and SPEF files differ only
+in their date stamps (GDS compared with the library and structure dates
+set to zero, SPEF without its ``*DATE`` line). That build's scripts hold
+the forced freeze placement rule and the rounds' shared closing steps in
+``round.tcl``, so neither changed a layout.
+
+Sign-off of the mended revisions
+--------------------------------
+
+Run ``mend-signoff-dev-2`` ran the remaining configurations whole on this
+build, one at a time. ``xeng_top-freeze709`` ran with ``--record``, since
+runs/signoff.csv had no row for it:
+
+.. code-block:: text
+
+   SIGNOFF PASS xeng_slice-eco690: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN xeng_top-eco (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN xeng_top-eco690 (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN xeng_top-freeze709 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+======================================  ================  ================  ================
+figure                                  eco               eco690            freeze709
+======================================  ================  ================  ================
+clock                                   709 ps            690 ps            709 ps
+setup at SS, 5% OCV                     +7.4 ps           +9.1 ps           +7.5 ps
+hold at FF                              +6.7 ps           +6.8 ps           +6.6 ps
+frozen: added, resized, moved, removed  135, 201, 25, 0   135, 331, 54, 0   701, 0, 0, 65
+nets rerouted                           1,140             1,595             1,717
+DRC markers beyond a stock block        0                 0                 0
+power, workload at TT                   574.1 mW          584.0 mW          574.1 mW
+drop at the slice nodes, VDD / VSS      3.57 / 4.10%      3.64 / 4.17%      3.57 / 4.10%
+run time                                64 min            75 min            76 min
+======================================  ================  ================  ================
+
+The ECO revision's and the speed grade's frozen check compares with the
+base layout ``final``, with the mend's 136 registers as exceptions; the
+forced freeze revision's compares with ``mend709``, with its 76. The top's
+coverage read 100% of lines and 99.05% of branches (99.07% on the forced
+freeze revision's patched bench), and mutants 96.7% and 95%, on every
+configuration. The drop check is the command's, with each slice's power
+on one node at its centre, and stands in signoff/pending under its
+``tool:`` rows; the flow's own check reads 0.98% / 1.40% and 1.00% / 1.42%.
+The speed grade's slice met 690 ps by 16.3 ps and hold by 5.9 ps, with the
+testbench's new run.
+
+Not done in these runs
+----------------------
+
 - The gate-level simulations of the testbench run only inside sign-off.
+- The landing checks build only the base revision's mend round; the ECO
+  rounds, the ECO revisions' mend rounds and the forced freeze rounds are
+  built by ``make signoff`` and ``make freeze-revision`` only.

@@ -89,3 +89,20 @@ xeng_top-eco690,setup_slack_ns,0.005445
 xeng_top-eco690,synth_cells,17720
 xeng_top-eco690,timed_endpoints,28917
 xeng_top-eco690,wire_length_um,454094
+xeng_top-freeze709,bench_cycles_per_block,768
+xeng_top-freeze709,bench_tile_columns,8
+xeng_top-freeze709,cell_area_um2,4862.87
+xeng_top-freeze709,column_cycles_per_block,6144
+xeng_top-freeze709,core_area_um2,272108
+xeng_top-freeze709,die_area_um2,276634
+xeng_top-freeze709,excepted_endpoints,410
+xeng_top-freeze709,exceptions,18
+xeng_top-freeze709,hold_slack_ns,0.006611
+xeng_top-freeze709,max_delays_ns,10.709
+xeng_top-freeze709,multicycles,5
+xeng_top-freeze709,period_ns,0.709
+xeng_top-freeze709,power_mw,574.124
+xeng_top-freeze709,setup_slack_ns,0.007512
+xeng_top-freeze709,synth_cells,17976
+xeng_top-freeze709,timed_endpoints,28961
+xeng_top-freeze709,wire_length_um,479351
