@@ -518,8 +518,8 @@ released RTL and testbench stay as they are, so ``make`` still builds every
 released revision. The patched copy is synthesized with the released
 settings at 709 ps.
 
-The revision takes two rounds on the ECO revision's routed top (``make
-freeze-revision``). No tool computes a functional patch, so the first round
+The revision takes two rounds on the ECO revision's routed top with the
+engine mend (``mend709``, ``make freeze-revision``). No tool computes a functional patch, so the first round
 (``freeze709_1``) copies it:
 
 - The registers whose next state the patch changes are listed by RTL name
@@ -538,6 +538,11 @@ freeze-revision``). No tool computes a functional patch, so the first round
   there again over 30 passes, so that a cone gathers between its sources
   and its register, and are then legalized into free sites with every
   released cell locked.
+- In those passes a cell whose place falls on a hard macro moves beside
+  the macro's edge that faces the released cells its cone ends at, by a
+  wire distance that runs around a macro in between. The compare of the
+  ring reports reads links on both sides of ``u_slice2``, and so gathers
+  on its registers' side, and each far link crosses the slice once.
 - A released net whose new loads lie more than 15 um from its driver hands
   them to a buffer beside the driver, since its extracted wire would hide
   them from the repair.
@@ -551,8 +556,8 @@ freeze-revision``). No tool computes a functional patch, so the first round
 The second round (``freeze709``) is the timing rounds' script on the first
 round's routed layout and extraction, with the revision's constraints, and
 repairs what the rerouted wires left short. Moves are held to 10 um from the base layout, and the round's instances
-are summed with the ECO revision's two rounds against the 3% share (``make
-checks-eco``). The sign-off configuration's ``except`` list holds the
+are summed with the ECO revision's timing and mend rounds against the 3%
+share (``make checks-eco``). The sign-off configuration's ``except`` list holds the
 cells whose change the frozen check sees, found by comparing the ECO
 revision's DEF with the last round's: every removed and moved cell and the
 added flops, which join the clock tree. An added gate or buffer changes
