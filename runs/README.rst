@@ -98,9 +98,12 @@ freeze-place-1         routed     --         --       -676       -9,761   +6.6 F
 freeze-place-2         routed     --         --       -462       -6,624   +6.6 FF   --        0    --
 freeze-place-3         routed     --         --       0 (+7.1)   0        +6.6 FF   --        0    --
 mend-dev-3 freeze709   routed     --         --       0 (+7.1)   0        +6.6 FF   --        0    --
+mend-signoff-dev-2 sl  sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+mend-signoff-dev-2 tp  sign-off   +9.4       0        --         --       +10.6 FF  --        0    4,798
 mend-signoff-dev-2 s6  sign-off   +16.3      0        --         --       +5.9 FF   --        0    9,670
 mend-signoff-dev-2 te  sign-off   --         --       +7.4       0        +6.7 FF   --        0    4,804
 mend-signoff-dev-2 t6  sign-off   +9.1       0        --         --       +6.8 FF   --        0    4,806
+mend-signoff-dev-2 tf  sign-off   --         --       +7.5       0        +6.6 FF   --        0    4,863
 =====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:

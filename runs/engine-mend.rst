@@ -286,6 +286,28 @@ on one node at its centre, and stands in signoff/pending under its
 The speed grade's slice met 690 ps by 16.3 ps and hold by 5.9 ps, with the
 testbench's new run.
 
+The base revision's slice GDS was written again during this build, by a
+step that rebuilt the layout stages from the same scripts; its content is
+the same but its date stamps are new, so the hand-off refused the earlier
+sign-off reports of ``xeng_slice`` and ``xeng_top``, which judged the old
+file. Both ran again whole in ``mend-signoff-dev-2``, and read as before:
+
+.. code-block:: text
+
+   SIGNOFF PASS xeng_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN xeng_top (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+
+The base top met 735 ps by 9.4 ps and hold by 10.6 ps, with 3.50% and
+4.02% at the slice nodes, in 15 and 72 minutes.
+
+Hand-off
+--------
+
+``make handoff`` gathered the four revisions' folders from these runs,
+26 files each with their manifest. The top's timing models lie within
+3.97 ps of its routed netlist at SS and FF in all four (bound 5 ps), the largest on the ``scan_in``
+setup arcs, and each LEF has the L outline and the 469 pins of its layout.
+
 Not done in these runs
 ----------------------
 

@@ -20,32 +20,39 @@ the engine mend's round, a functional ECO on its routed layout
 
 | revision | `clk` | layout | `xeng_slice` | `xeng_top` | run |
 |---|---|---|---|---|---|
-| base | 735 ps | slice `final`; top `mend735`, the mend's round on `final` | SIGNOFF PASS, 29 passed | SIGNOFF OPEN, 30 passed, open: `ir` | mend-signoff-dev |
-| ECO | 709 ps | slice `eco709`; top `mend709`: 2 timing rounds, then the mend's round (`mend709_1`) and a repair | SIGNOFF PASS, 30 passed | not signed off since the mend | mend-signoff-dev (slice) |
-| speed grade | 690 ps | slice `eco690`; top `mend690`: 2 more timing rounds, then the mend's round (`mend690_1`) and a repair | SIGNOFF PASS, 28 passed | not signed off since the mend | release-1.1 (slice) |
-| forced freeze | 709 ps | `freeze709`: the ECO revision's top with the FREEZE patch (round `freeze709_1`) and a repair (`freeze709`) | the ECO revision's | not signed off since the mend | -- |
+| base | 735 ps | slice `final`; top `mend735`, the mend's round on `final` | SIGNOFF PASS, 29 passed | SIGNOFF OPEN, 30 passed, open: `ir` | mend-signoff-dev-2 |
+| ECO | 709 ps | slice `eco709`; top `mend709`: 2 timing rounds, then the mend's round (`mend709_1`) and a repair | SIGNOFF PASS, 30 passed | SIGNOFF OPEN, 30 passed, open: `ir` | mend-signoff-dev (slice), mend-signoff-dev-2 (top) |
+| speed grade | 690 ps | slice `eco690`; top `mend690`: 2 more timing rounds, then the mend's round (`mend690_1`) and a repair | SIGNOFF PASS, 30 passed | SIGNOFF OPEN, 30 passed, open: `ir` | mend-signoff-dev-2 |
+| forced freeze | 709 ps | `freeze709`: the ECO revision's mended top with the FREEZE patch (round `freeze709_1`) and a repair (`freeze709`) | the ECO revision's | SIGNOFF OPEN, 29 passed, open: `ir` | mend-signoff-dev-2 |
 
-The slices have no mend: their layouts and DEFs are release 1.1's. The
-base and ECO revisions' slices were signed off again with the testbench's
-new run `dumprepeat` (run mend-signoff-dev); the speed grade's slice
-verdict is release 1.1's, from before that run.
+The slices have no mend: their layouts and DEFs are release 1.1's. Every
+revision's slice was signed off again with the testbench's new run
+`dumprepeat` (runs mend-signoff-dev and mend-signoff-dev-2). Each top is
+open on the sign-off command's drop check alone, which is listed as a
+fault of the command; the flow's own drop check stands in (Status,
+below).
 
 Instances touched by the rounds, summed against the base layout (limit 3%
-a level; slice counts run release-1.1, top counts run mend-dev-2):
+a level; slice counts run release-1.1, top counts runs mend-dev-2 and
+mend-dev-3):
 
 | revision | `xeng_slice` (of 61,274) | `xeng_top` (of 45,028) |
 |---|---|---|
 | base, 735 ps | -- | 144 (0.32%): round `mend735` 144 (135 added, 9 resized) |
 | ECO, 709 ps | 23 (0.04%): round `eco709` 23 | 344 (0.76%): rounds `eco709_1` 140, `eco709` 20, `mend709_1` 155, `mend709` 29 |
 | speed grade, 690 ps | 599 (0.98%): the 709 ps round and round `eco690` 576 | 488 (1.08%): the two 709 ps rounds, `eco690_1` 65, `eco690` 27, `mend690_1` 164, `mend690` 72 |
-| forced freeze, 709 ps | the ECO revision's slice | 1,187 (2.64%): the two 709 ps rounds, `mend709_1` 155, `mend709` 29, `freeze709_1` 805 (740 added, 65 removed), `freeze709` 38 |
+| forced freeze, 709 ps | the ECO revision's slice | 1,110 (2.47%): the two 709 ps rounds, `mend709_1` 155, `mend709` 29, `freeze709_1` 766 (701 added, 65 removed), `freeze709` 0 |
 
 Release 1.1 is commit a22326e, built from a clean clone and signed off
 whole in run `release-1.1` ([runs/release-1.1.rst](runs/release-1.1.rst)).
-The build of this commit gave its DEFs of both levels in all three
-revisions with release 1.1's SHA-256 (run `mend-dev-2`), since the top is
-synthesized from the RTL as released: rtl/ with the engine mend of
-`eco/engine` taken back.
+The released DEFs of both levels in all three revisions keep release 1.1's
+SHA-256, since the top is synthesized from the RTL as released: rtl/ with
+the engine mend of `eco/engine` taken back. A build of commit 8196ccf from
+a clean clone (run `clean-rebuild-1`, `make mend-revisions
+freeze-revision`) gave every stage's DEF, GDS and SPEF of both levels,
+mend and forced freeze rounds included, with the content of the build
+that was signed off; the GDS and SPEF files differ only in their date
+stamps.
 
 The engine mend drops a power stream's head of the current dump from a
 slice that is done with that dump (Aladfar-XENG specification, Dedispersion
@@ -65,26 +72,27 @@ Register map). It is a functional ECO on the ECO revision's routed top: the
 patch in `eco/freeze` applies to a copy of the RTL and testbench under
 `build/freeze`, and two rounds copy the patched cones into the layout and
 repair it ([runs/freeze709.rst](runs/freeze709.rst)). Its rounds start from
-`mend709`, where the patch round misses 709 ps by 982.6 ps and the repair
-round by 598.2 ps (run mend-dev-2), on the multicycle paths from the ring
-reports to the forced record, whose cells the legalizer placed up to 77.8
-um from where the round put them. The same rounds met 709 ps on the ECO
-revision's top without the mend (run freeze-dev-8). The cause has not been
-found, so the revision is open. Release 1.2, a clean-clone `make signoff`
-and `make handoff` of all four revisions, has not been run.
+`mend709`. The patch's compare reads the ring links of all four slices,
+which lie on both sides of `u_slice2`, so the patch round moves a new cell
+that falls on a macro to the side facing its cone's registers; placed
+where they fell, the cells changed sides at nearly every stage and missed
+709 ps by 982.6 ps ([runs/engine-mend.rst](runs/engine-mend.rst)). The
+rounds now meet 709 ps (+7.1 ps in the flow, run mend-dev-3; +7.5 ps at
+sign-off, run mend-signoff-dev-2), and the repair round touches nothing.
+Release 1.2, a clean-clone `make signoff` and `make handoff` of all four
+revisions, has not been run.
 
 ## Status
 
 Closed:
 
 - Timing at 735, 709 and 690 ps at both levels, hold at FF, DRC, LVS,
-  routing, power grid, equivalence, crossings, the testbench on RTL and
-  netlists, and the outline (a locked goal on the die area), at sign-off
-  for the slice in every revision (release-1.1, and the base and ECO
-  revisions' slices again in mend-signoff-dev) and for the base revision's
-  mended top
-  (mend-signoff-dev). The mended ECO revision and speed grade meet their
-  clocks in the flow's own timing on sign-off's extraction (mend-dev-2).
+  routing, power grid, equivalence, crossings, frozen, the testbench on RTL
+  and netlists, and the outline (a locked goal on the die area), at
+  sign-off in every revision: the ECO revision's slice in
+  mend-signoff-dev, and the other slices and all four mended tops in
+  mend-signoff-dev-2. Each top's verdict is SIGNOFF OPEN on the command's
+  drop check alone (below).
 - The engine mend: the testbench's run `dumprepeat` fails on the engine
   before it and passes after it, with the ten other runs, coverage (100% of
   lines, 99.05% of branches) and mutants (97% and 95%) met (run
@@ -104,29 +112,38 @@ Closed:
   does. Against views of the same layout from the router's extraction the
   largest arc differs by 8.56 ps.
 - The flow's final parasitics are OpenROAD's extraction, the one sign-off
-  runs, so the flow's final slack equals sign-off's on the layouts before
-  the mend. On the mended base top the round read +1.6 ps where sign-off
-  read +9.4 ps on the same end (`gen_stream[2].u_pwr_link.out_valid`);
-  that difference has not been explained.
-- The hand-off views of the revisions before the mend (`make handoff`, run
-  release-1.1), with the top's L outline in its LEF and timing models
-  within 4 ps of the routed top.
-- The forced freeze revision's function (run freeze-signoff-dev and the
-  merged freeze run): the patched testbench on the patched RTL, coverage
-  and mutants.
+  runs, so the flow's final slack equals sign-off's within a few ps: +7.0
+  against +7.4 ps (ECO revision), +8.8 against +9.1 ps (speed grade) and
+  +7.1 against +7.5 ps (forced freeze). On the mended base top the round
+  read +1.6 ps where sign-off read +9.4 ps on the same end
+  (`gen_stream[2].u_pwr_link.out_valid`); the two reports part at one
+  OA33 stage whose three inputs share a net (55.5 against 48.1 ps), whose
+  wires read alike on both extractions. Why sign-off's delay is shorter is
+  not known ([runs/engine-mend.rst](runs/engine-mend.rst)).
+- The hand-off views of all four mended revisions (`make handoff`, from
+  the runs of mend-signoff-dev and mend-signoff-dev-2), with the top's L
+  outline in its LEF and timing models within 3.97 ps of the routed top.
+- The forced freeze revision on the mended ECO top: timing at 709 ps
+  (+7.5 ps, hold +6.6 ps), its frozen check against `mend709` with the 76
+  listed cells, the patched testbench, coverage (100% / 99.07%) and mutants
+  (97% / 95%) at sign-off (mend-signoff-dev-2); its own checks
+  (equivalence with the patched RTL, scan shift, reset check, flat timing
+  +7.5 ps / +6.0 ps, drop 0.98% / 1.40%) in mend-dev-3.
+- A clean rebuild of commit 8196ccf (run clean-rebuild-1) reproduced every
+  stage of both levels in all four revisions.
 
 Open:
 
-- Sign-off of the mended ECO revision, speed grade and forced freeze
-  revision, and their hand-off views, have not been run; the verdicts of
-  release 1.1 belong to their layouts before the mend.
 - The top's static drop check of the sign-off command, which puts each
-  slice's load on a single node at its centre. On the base revision's mended top, fed at the
-  16 um bump pads, it reads 3.50% on VDD and 4.02% on VSS at those nodes
-  (run mend-signoff-dev), against 2.0%; on the 10 um mesh every other node
-  read at most 1.5% (run `drop-feed-2`). It is listed as a
-  fault of the command (`tool:` rows in [signoff/pending](signoff/pending)),
-  and `make checks-ir checks-ir-eco` stands in, with the figures above.
+  slice's load on a single node at its centre. On the mended tops, fed at
+  the 16 um bump pads, it reads 3.50% / 4.02% (base, run mend-signoff-dev),
+  3.57% / 4.10% (ECO revision and forced freeze) and 3.64% / 4.17% (speed
+  grade, run mend-signoff-dev-2) on VDD / VSS at those nodes, against 2.0%;
+  on the 10 um mesh every other node read at most 1.5% (run `drop-feed-2`).
+  It was run again with the command's version 1.6d in every configuration
+  and reads the same way. It is listed as a fault of the command (`tool:`
+  rows in [signoff/pending](signoff/pending)), and `make checks-ir
+  checks-ir-eco check-ir-freeze` stands in, with the figures above.
 - The DRC deck runs on a sample of windows at each level (84 of 416 in the
   slice, 562 of 2,809 at the top), so a fault outside the sample would not
   show.
@@ -136,11 +153,12 @@ Open:
 - Six mutants survive the testbench (four in the slice's draw, two in the
   top's); the test plan argues for each that it shows nothing at the ports
   within the interface's rules.
+- The landing checks build the base revision's mend round only; the ECO
+  rounds, the ECO revisions' mend rounds and the forced freeze rounds are
+  built by `make signoff` alone.
 - Release 1.2 has not been built (a clean-clone `make signoff` and `make
   handoff` of all four revisions). One top sign-off run held up to 28.4 GB
   of the machine's 47 GB, so the top's runs go one at a time.
-- The forced freeze revision misses 709 ps on the mended ECO top by 598.2
-  ps (above).
 - The forced freeze record's capture cycle (W+9) is not seen at the ports:
   a record taken at W+7 or W+8 reads the same there, and only the RTL's
   assertion `reports_steady` catches it (doc/testplan.rst, Not covered).
@@ -161,11 +179,14 @@ the engine mend.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
-| setup at 735 ps, SS, 5% OCV, mended base top (sign-off) | >= 0 | -- | +9.4 ps | mend-signoff-dev |
-| hold at FF, mended base top (sign-off) | >= 0 | -- | +10.6 ps | mend-signoff-dev |
-| sign-off's frozen check, mended base top against `final` | 136 listed registers | -- | 135 added, 9 resized, 0 moved, 0 removed; 327 nets rerouted | mend-signoff-dev |
-| DRC markers beyond a stock block, sampled windows, mended base top | 0 | -- | 0 | mend-signoff-dev |
+| setup at 735 ps, SS, 5% OCV, mended base top (sign-off) | >= 0 | +35.7 ps | +9.4 ps | mend-signoff-dev-2 |
+| hold at FF, mended base top (sign-off) | >= 0 | +6.1 ps | +10.6 ps | mend-signoff-dev-2 |
+| sign-off's frozen check, mended base top against `final` | 136 listed registers | -- | 135 added, 9 resized, 0 moved, 0 removed; 327 nets rerouted | mend-signoff-dev-2 |
+| DRC markers beyond a stock block, sampled windows, mended base top | 0 | -- | 0 | mend-signoff-dev-2 |
 | setup at 735 ps, mended top (flow, on sign-off's extraction) | >= 0 | -- | +1.6 ps | mend-dev-2 |
+| setup at 709 ps and 690 ps, SS, 5% OCV, mended ECO revision and speed grade (sign-off) | >= 0 | +20.2 ps, +16.3 ps | +7.4 ps, +9.1 ps | mend-signoff-dev (slice 709), mend-signoff-dev-2 |
+| hold at FF, mended ECO revision and speed grade (sign-off) | >= 0 | +6.1 ps, +5.9 ps | +6.7 ps, +6.8 ps | mend-signoff-dev (slice 709), mend-signoff-dev-2 |
+| static drop at the slice nodes, sign-off, mended tops (VDD / VSS) | 2.0% top | -- | 3.50 / 4.02%, 3.57 / 4.10%, 3.64 / 4.17% at 735, 709, 690 ps; tool fault, listed | mend-signoff-dev, mend-signoff-dev-2 |
 | setup at 709 ps and 690 ps, mended tops (flow) | >= 0 | -- | +7.0 ps, +8.8 ps | mend-dev-2 |
 | hold at FF, mended tops at 735, 709 and 690 ps (flow) | >= 0 | -- | +10.6, +9.3, +6.8 ps | mend-dev-2 |
 | flat timing across both levels, mended tops | >= 0 | -- | setup +1.6, +10.0 and +8.8 ps at 735, 709 and 690 ps; hold +6.0, +6.0 and +5.9 ps | mend-dev-2 |
@@ -177,12 +198,12 @@ the engine mend.
 | hold at FF, ECO revision (sign-off) | >= 0 | +6.1 ps | +9.3 ps | release-1.1 |
 | setup at 690 ps, speed grade (sign-off) | >= 0 | +16.3 ps | +5.4 ps | release-1.1 |
 | hold at FF, speed grade (sign-off) | >= 0 | +5.9 ps | +9.3 ps | release-1.1 |
-| setup at 709 ps, forced freeze revision (sign-off) | >= 0 | (ECO revision's) | +10.2 ps | freeze-signoff-dev |
-| hold at FF, forced freeze revision (sign-off) | >= 0 | (ECO revision's) | +9.4 ps | freeze-signoff-dev |
-| instances touched, forced freeze revision (709 ps rounds and the two freeze rounds) | <= 3%, moves <= 10 um | -- | 928 (2.06%), farthest 1.67 um, no move in the freeze rounds | freeze-dev-8 |
-| flat timing at 709 ps, forced freeze revision | >= 0 | -- | setup +3.7 ps, hold +6.0 ps | freeze-dev-8 |
-| static drop, forced freeze revision (sign-off; flow's own check) | 2.0% top | -- | 4.56% at the slice nodes, tool fault, listed; 1.74% own | freeze-signoff-dev; freeze-dev-8 |
-| coverage and mutants, forced freeze revision's patched testbench | >= 90%; 85% / 70% | -- | 100% / 99.07%; 97% / 95% | freeze-signoff-dev |
+| setup at 709 ps, forced freeze revision (sign-off) | >= 0 | (ECO revision's) | +7.5 ps | mend-signoff-dev-2 |
+| hold at FF, forced freeze revision (sign-off) | >= 0 | (ECO revision's) | +6.6 ps | mend-signoff-dev-2 |
+| instances touched, forced freeze revision (709 ps rounds, mend rounds and the two freeze rounds) | <= 3%, moves <= 10 um | -- | 1,110 (2.47%), farthest 1.67 um, no move in the freeze rounds | mend-dev-3 |
+| flat timing at 709 ps, forced freeze revision | >= 0 | -- | setup +7.5 ps, hold +6.0 ps | mend-dev-3 |
+| static drop, forced freeze revision (sign-off; flow's own check, 184.0 mW a slice) | 2.0% top | -- | 4.10% at the slice nodes, tool fault, listed; 1.40% own | mend-signoff-dev-2; mend-dev-3 |
+| coverage and mutants, forced freeze revision's patched testbench | >= 90%; 85% / 70% | -- | 100% / 99.07%; 97% / 95% | mend-signoff-dev-2 |
 | instances touched by the ECO rounds, ECO revision (sum of rounds) | <= 3%, moves <= 10 um | 23 resized (0.04%), no move | 160 (0.36%), farthest 1.67 um | release-1.1 |
 | instances touched by the ECO rounds, speed grade (709 ps and 690 ps rounds) | <= 3%, moves <= 10 um | 599 (0.98%), farthest 1.94 um | 252 (0.56%), farthest 1.67 um | release-1.1 |
 | instances changed against base (sign-off's frozen check) | -- | 23 resized (709 ps); 578 resized, 18 added, 58 moved (690 ps) | 158 resized, 24 moved (709 ps); 241 resized, 40 moved (690 ps) | release-1.1 |
@@ -253,12 +274,14 @@ the project's own checks on the base revision, each own check also on a
 bad input. They also run the forced freeze revision's patched testbench on
 its patched RTL, its four-state reset check and its latency assertions
 with their bad inputs. The ECO rounds, the ECO revisions' mend rounds and
-their sums are built by `make signoff` only. The landing checks passed 30
+their sums, and the forced freeze rounds, are built by `make signoff`
+only. The landing checks passed 30
 of 30 from a clean clone at commit 8ba934e in 30 minutes (run
 `ci-trial-16`), and 30 of 30 at commit d6b983e in 28 minutes (run
-`ci-trial-17`), and 30 of 30 at commit 5780f5c in 29 minutes (run
-`ci-trial-18`); the commits after it change a comment and the records
-only.
+`ci-trial-17`), 30 of 30 at commit 5780f5c in 29 minutes (run
+`ci-trial-18`), and 30 of 30 at commit 7de4805 in 40 minutes beside a
+sign-off run (run `ci-trial-19`); the commits after it change the README,
+the records and the pending list only.
 
 ## Documents
 
