@@ -74,11 +74,10 @@ patch in `eco/freeze` applies to a copy of the RTL and testbench under
 repair it ([runs/freeze709.rst](runs/freeze709.rst)). Its rounds start from
 `mend709`. The patch's compare reads the ring links of all four slices,
 which lie on both sides of `u_slice2`, so the patch round moves a new cell
-that falls on a macro to the side facing its cone's registers; placed
-where they fell, the cells changed sides at nearly every stage and missed
-709 ps by 982.6 ps ([runs/engine-mend.rst](runs/engine-mend.rst)). The
-rounds now meet 709 ps (+7.1 ps in the flow, run mend-dev-3; +7.5 ps at
-sign-off, run mend-signoff-dev-2), and the repair round touches nothing.
+that falls on a macro to the side facing its cone's registers
+([runs/engine-mend.rst](runs/engine-mend.rst)). The rounds meet 709 ps
+(+7.1 ps in the flow, run mend-dev-3; +7.5 ps at sign-off, run
+mend-signoff-dev-2), and the repair round touches nothing.
 Release 1.2, a clean-clone `make signoff` and `make handoff` of all four
 revisions, has not been run.
 
