@@ -143,7 +143,7 @@ s). The one commit after it changes a comment of ``flow/engine.mk``.
 
 Run ``ci-trial-19`` at commit 7de4805, with the forced freeze placement
 rule, the rounds' shared closing steps in ``round.tcl``, the shared
-marker-block helper and the clock tree stage's wait for the slice's fast
+marker-block module and the clock tree stage's wait for the slice's fast
 view, passed 30 of 30 in 40 minutes (2,398 s), while the machine also ran
 the forced freeze revision's whole sign-off. The top's flow to GDS took
 722 s and its mend round 498 s, against 334 s and 329 s with the machine
