@@ -5,6 +5,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+from marker_block import replace_block
+
 BEGIN = "# BEGIN BUMP SOURCES"
 END = "# END BUMP SOURCES"
 SITE = re.compile(r"^\s*(-?[\d.]+),\s*(-?[\d.]+),\s*([\d.]+),\s*(-?[\d.]+)\s*$")
@@ -108,17 +110,11 @@ def block_text(rails, layer, sources):
             lines.append("  " + " ".join(f'["{layer}", {x:.3f}, {y:.3f}],' for x, y in row))
         lines.append("]")
     lines.append(END)
-    return "\n".join(lines) + "\n"
+    return lines
 
 
 def rewrite(config, block):
-    text = Path(config).read_text()
-    start = text.find(BEGIN)
-    end = text.find(END)
-    if start < 0 or end < start:
-        raise ValueError(f"{config}: no block between '{BEGIN}' and '{END}'")
-    end += len(END) + 1
-    Path(config).write_text(text[:start] + block + text[end:])
+    Path(config).write_text(replace_block(Path(config).read_text(), BEGIN, END, block, config))
 
 
 def compare(config, rails, layer):
