@@ -52,7 +52,10 @@ a clean clone (run `clean-rebuild-1`, `make mend-revisions
 freeze-revision`) gave every stage's DEF, GDS and SPEF of both levels,
 mend and forced freeze rounds included, with the content of the build
 that was signed off; the GDS and SPEF files differ only in their date
-stamps.
+stamps. The figures of runs mend-dev-3 and mend-signoff-dev-2 are of those
+layouts. The commits after 8196ccf change the documents, the records, the
+pending list and the code of the bump sources generator, whose output is
+byte for byte the same.
 
 The engine mend drops a power stream's head of the current dump from a
 slice that is done with that dump (Aladfar-XENG specification, Dedispersion
