@@ -412,9 +412,10 @@ of the released design before its patch was written.
        into dump t+1 that recorded NEXT named a dump whose slot still held
        dump t-29 with its valid bits set.
      - serious
-     - The forced record takes the oldest of the four slices' reports of
-       the newest dump written whole, once the reports have settled after
-       the freeze. TINFO bit 18 marks a freeze before every sub-band has
+     - The forced record takes the oldest of the four slices' reports,
+       each the oldest of the dumps that the slice's four sub-bands last
+       wrote to the ring whole, once the reports have settled after the
+       freeze. TINFO bit 18 marks a freeze before every sub-band has
        written a frame, with TDUMP at 0.
      - Test ``freeze``: a FREEZE in mid-dump, then word 16 of slot TDUMP
        mod 30 in every slice and sub-band carries TDUMP; a FREEZE just

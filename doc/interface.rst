@@ -423,8 +423,8 @@ port                                  direction  description
 ``cfg_ring_shift[4:0]``               in         RSHIFT
 ``cfg_power_shift[4:0]``              in         PSHIFT
 ``cfg_rearm``                         in         one-cycle re-arm pulse
-``status_ring_dump[15:0]``            out        newest dump that every sub-band has
-                                                 written to the ring
+``status_ring_dump[15:0]``            out        oldest of the dumps that its four
+                                                 sub-bands last wrote to the ring whole
 ``status_ring_valid``                 out        1 once every sub-band has written
 ``status_overrun``                    out        sticky: a power snapshot was dropped
 ``status_late``                       out        sticky: a frame left late

@@ -168,8 +168,8 @@ until its last word, so a frame caught by a freeze stays abandoned even if a
 re-arm comes before its last word. A frame whose header arrives while frozen writes
 nothing, so the slot keeps its old valid bit until a re-arm.
 
-The slice reports to the top the newest dump number that every sub-band
-has written to the ring whole (``status_ring_dump``).
+The slice reports to the top the oldest of the dumps that its four
+sub-bands last wrote to the ring whole (``status_ring_dump``).
 
 Band power
 ~~~~~~~~~~
@@ -249,12 +249,12 @@ Trigger and freeze
 ~~~~~~~~~~~~~~~~~~
 
 Dump t is evaluated once its scatter is done and the rings hold it: every
-slice reports dump t written, or every slice already offers a newer
-snapshot, or the rings are frozen. This waits for the last sub-band's first
-block of the next dump, so the frozen rings hold the dump that crossed in
-every sub-band that receives a block in the next dump. A sub-band that
-receives none writes that frame only with its next block, which can come
-after the freeze.
+slice's report (``status_ring_dump``) is valid and is dump t or newer, or
+every slice already offers a newer snapshot, or the rings are frozen. This
+waits for the last sub-band's first block of the next dump, so the frozen
+rings hold the dump that crossed in every sub-band that receives a block in
+the next dump. A sub-band that receives none writes that frame only with
+its next block, which can come after the freeze.
 
 For each group g (0 to 7) the engine reads slot t, word
 ``8 (t mod 32) + g``, once for every pair p (0 to 7) of its trials, in step
@@ -490,11 +490,12 @@ Function
   crossing reaches it in the same cycle, in which case the crossing freezes
   and records as before.
 - The freeze reaches the rings and ``trig_out`` at W+3, as for a crossing.
-  The last ring write can fall at W+3, each slice's report of the newest
-  dump that all its sub-bands have written whole (``status_ring_dump``,
-  ``status_ring_valid``) is in the top's link registers at W+6, and the
-  record is written at W+9 from the oldest of the four reports. The reports
-  do not change from W+6 on, because the rings are frozen.
+  The last ring write can fall at W+3, each slice's report of the oldest
+  of the dumps that its four sub-bands last wrote to the ring whole
+  (``status_ring_dump``, ``status_ring_valid``) is in the top's link
+  registers at W+6, and the record is written at W+9 from the oldest of the
+  four reports. The reports do not change from W+6 on, because the rings
+  are frozen.
 - The link registers of the four slices lie up to 370 um apart, so the
   compare of the four reports is timed over those three cycles
   (``xeng_top_freeze.sdc``), and the assertion ``reports_steady`` checks

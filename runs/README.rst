@@ -91,6 +91,7 @@ ci-trial-17            landing    --         --       --         --       --    
 ci-trial-18            landing    --         --       --         --       --        --        --   --
 ci-trial-19            landing    --         --       --         --       --        --        --   --
 clean-rebuild-1        rebuild    --         --       --         --       --        --        --   --
+comment-synth-1        synthesis  --         --       --         --       --        --        --   --
 mend-signoff-dev sl    sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
 mend-signoff-dev tp    sign-off   +9.4       0        --         --       +10.6 FF  --        0    4,798
 mend-signoff-dev se    sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
@@ -126,4 +127,4 @@ Records:
 - ``dump-loop.rst``: why the top's placement moved in layout trial 6, and what a re-placement needs
 - ``release-1.1.rst``: release 1.1, all three revisions built and signed off whole from a clean clone, with their hand-off and the comparison of the released revisions (run ``rel10-check``)
 - ``freeze709.rst``: the forced freeze revision's patch, its rounds ``freeze-dev-1`` to ``-8`` on the ECO revision's top, and their checks
-- ``engine-mend.rst``: the engine mend, the choice of a round on each routed top over a new run (``mend-newrun``), the mesh probe and its grid-stage trial (``mesh-probe``, ``mesh-grid8``), the rounds of ``mend-dev-1`` and ``mend-dev-2``, the forced freeze placement trials (``freeze-place-1`` to ``-3``) and ``mend-dev-3``, the base top's slack gap (``timing-gap``), the clean rebuild ``clean-rebuild-1`` and the sign-off runs ``mend-signoff-dev`` and ``mend-signoff-dev-2``
+- ``engine-mend.rst``: the engine mend, the choice of a round on each routed top over a new run (``mend-newrun``), the mesh probe and its grid-stage trial (``mesh-probe``, ``mesh-grid8``), the rounds of ``mend-dev-1`` and ``mend-dev-2``, the forced freeze placement trials (``freeze-place-1`` to ``-3``) and ``mend-dev-3``, the base top's slack gap (``timing-gap``), the clean rebuild ``clean-rebuild-1``, the netlists after the comment corrections (``comment-synth-1``) and the sign-off runs ``mend-signoff-dev`` and ``mend-signoff-dev-2``

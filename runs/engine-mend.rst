@@ -247,6 +247,18 @@ set to zero, SPEF without its ``*DATE`` line). That build's scripts hold
 the forced freeze placement rule and the rounds' shared closing steps in
 ``round.tcl``, so neither changed a layout.
 
+Comments on the ring report
+---------------------------
+
+A later commit corrects comments that described the slice's ring report
+as the newest dump written whole by every sub-band: one in
+rtl/top/xeng_dedisp.sv, one in the forced freeze RTL patch and one in its
+model patch, each with the same number of lines. Run ``comment-synth-1``
+synthesized the released, the mended and the patched top from that tree
+(4 threads) into an empty build folder. All three netlists have the
+SHA-256 of those that the layouts of 8196ccf were built from, so the
+layouts and the sign-off figures above stand for it.
+
 Sign-off of the mended revisions
 --------------------------------
 

@@ -236,12 +236,12 @@ index a6c74b9..5b10464 100644
      end
  
 +    // FORCED RECORD
-+    // The last ring write can fall two cycles after the freeze, and each
-+    // ring's report of its newest whole dump reaches the link stage three
-+    // cycles after that. The record is taken three cycles later again,
-+    // eight cycles after the freeze, from the oldest of the four reports.
-+    // The links lie far apart, so the path from them to the record is
-+    // timed over those three cycles, in which the reports cannot change.
++    // The last ring write can fall two cycles after the freeze. Each slice's
++    // report, the oldest of the dumps its sub-bands last wrote whole, reaches
++    // the link stage three cycles later. The record is taken three cycles
++    // after that, eight cycles after the freeze, from the oldest of the four
++    // reports. The links lie far apart, so the path from them to the record
++    // is timed over those three cycles, in which the reports cannot change.
 +    always_ff @(posedge clk) begin
 +        if (!rst_n || rearm_request || force_capture) begin
 +            force_count <= '0;

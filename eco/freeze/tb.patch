@@ -166,7 +166,7 @@ index 1a09585..7d8a783 100644
 +            return unclear;
 +        endfunction
 +
-+        // The newest dump that every ring holds whole is the oldest of the 16 that the sub-bands last wrote.
++        // The forced record names the oldest of the 16 dumps that the sub-bands last wrote whole.
 +        function void forced_record();
 +            bit whole = 1;
 +            bit [15:0] oldest = slices[0].sb_written_dump[0];

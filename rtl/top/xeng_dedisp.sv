@@ -55,7 +55,7 @@ module xeng_dedisp (
     logic [3:0]      head_older;
     logic [3:0]      head_same;
     logic [3:0]      ring_behind;
-    logic [3:0]      ring_ready;     // slice has written the current dump whole
+    logic [3:0]      ring_ready;     // slice's ring report is valid and the current dump or newer
     logic            all_newer;
     logic            eval_allowed;
     logic            head_newer_than_current;

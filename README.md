@@ -54,8 +54,10 @@ mend and forced freeze rounds included, with the content of the build
 that was signed off; the GDS and SPEF files differ only in their date
 stamps. The figures of runs mend-dev-3 and mend-signoff-dev-2 are of those
 layouts. The commits after 8196ccf change the documents, the records, the
-pending list and the code of the bump sources generator, whose output is
-byte for byte the same.
+pending list, the code of the bump sources generator, whose output is
+byte for byte the same, and comments in the RTL and in the forced freeze
+patches, after which the three top netlists are byte for byte the same
+(run `comment-synth-1`).
 
 The engine mend drops a power stream's head of the current dump from a
 slice that is done with that dump (Aladfar-XENG specification, Dedispersion
