@@ -217,10 +217,9 @@ Shift mode runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` at
 Open items
 ----------
 
-- Sign-off of the top's static drop check is listed as a fault of that
-  check, as above.
-- Only the base revision has been signed off since the engine mend. The
-  forced freeze revision misses 709 ps on the mended ECO revision's top.
+- The top's sign-off is open in every revision on the static drop check
+  alone, which is listed as a fault of that check, as above, so the top is
+  not signed off.
 - The DRC deck runs on a sample of windows at each level (84 of 416 in the
   slice, 562 of 2,809 at the top), so a fault outside the sample would not
   show.

@@ -30,7 +30,7 @@ revision's slice was signed off again with the testbench's new run
 `dumprepeat` (runs mend-signoff-dev and mend-signoff-dev-2). Each top is
 open on the sign-off command's drop check alone, which is listed as a
 fault of the command; the flow's own drop check stands in (Status,
-below).
+below). The tops are therefore not signed off in any revision.
 
 Instances touched by the rounds, summed against the base layout (limit 3%
 a level; slice counts run release-1.1, top counts runs mend-dev-2 and
@@ -96,7 +96,7 @@ Closed:
   sign-off in every revision: the ECO revision's slice in
   mend-signoff-dev, and the other slices and all four mended tops in
   mend-signoff-dev-2. Each top's verdict is SIGNOFF OPEN on the command's
-  drop check alone (below).
+  drop check alone (below), so the tops are not signed off.
 - The engine mend: the testbench's run `dumprepeat` fails on the engine
   before it and passes after it, with the ten other runs, coverage (100% of
   lines, 99.05% of branches) and mutants (97% and 95%) met (run
