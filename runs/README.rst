@@ -92,6 +92,7 @@ ci-trial-18            landing    --         --       --         --       --    
 ci-trial-19            landing    --         --       --         --       --        --        --   --
 clean-rebuild-1        rebuild    --         --       --         --       --        --        --   --
 comment-synth-1        synthesis  --         --       --         --       --        --        --   --
+ci-trial-21            landing    --         --       --         --       --        --        --   --
 mend-signoff-dev sl    sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
 mend-signoff-dev tp    sign-off   +9.4       0        --         --       +10.6 FF  --        0    4,798
 mend-signoff-dev se    sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
@@ -115,7 +116,7 @@ Records:
 - ``top-rtl-channels.rst``: the RTL change after run 11 and run 12
 - ``route.rst``: clock trees, routing and GDS of both levels
 - ``signoff-1.rst``: the first whole sign-off run of each level
-- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-19``
+- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-21``
 - ``signoff-3.rst``: both levels rebuilt and signed off whole in a clean clone
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
 - ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone

@@ -149,3 +149,12 @@ the forced freeze revision's whole sign-off. The top's flow to GDS took
 722 s and its mend round 498 s, against 334 s and 329 s with the machine
 to itself. The commits after it change the README, the records and the
 pending list.
+
+Run ``ci-trial-20`` at commit 9445084 was stopped while its function
+checks ran, and has no result.
+
+Run ``ci-trial-21`` at commit 723bf0f, with the corrected comments in
+rtl/top/xeng_dedisp.sv and in the forced freeze patches, passed 30 of 30
+in 37 minutes (2,199 s) with the machine to itself. The top's flow to GDS
+took 555 s and its mend round 404 s. The commits after it change the
+README and the records.

@@ -283,9 +283,10 @@ only. The landing checks passed 30
 of 30 from a clean clone at commit 8ba934e in 30 minutes (run
 `ci-trial-16`), and 30 of 30 at commit d6b983e in 28 minutes (run
 `ci-trial-17`), 30 of 30 at commit 5780f5c in 29 minutes (run
-`ci-trial-18`), and 30 of 30 at commit 7de4805 in 40 minutes beside a
-sign-off run (run `ci-trial-19`); the commits after it change the README,
-the records and the pending list only.
+`ci-trial-18`), 30 of 30 at commit 7de4805 in 40 minutes beside a
+sign-off run (run `ci-trial-19`), and 30 of 30 at commit 723bf0f in 37
+minutes (run `ci-trial-21`); the commits after it change the README and
+the records only.
 
 ## Documents
 
