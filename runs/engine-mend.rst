@@ -247,18 +247,6 @@ set to zero, SPEF without its ``*DATE`` line). That build's scripts hold
 the forced freeze placement rule and the rounds' shared closing steps in
 ``round.tcl``, so neither changed a layout.
 
-Comments on the ring report
----------------------------
-
-A later commit corrects comments that described the slice's ring report
-as the newest dump written whole by every sub-band: one in
-rtl/top/xeng_dedisp.sv, one in the forced freeze RTL patch and one in its
-model patch, each with the same number of lines. Run ``comment-synth-1``
-synthesized the released, the mended and the patched top from that tree
-(4 threads) into an empty build folder. All three netlists have the
-SHA-256 of those that the layouts of 8196ccf were built from, so the
-layouts and the sign-off figures above stand for it.
-
 Sign-off of the mended revisions
 --------------------------------
 
@@ -319,6 +307,18 @@ Hand-off
 26 files each with their manifest. The top's timing models lie within
 3.97 ps of its routed netlist at SS and FF in all four (bound 5 ps), the largest on the ``scan_in``
 setup arcs, and each LEF has the L outline and the 469 pins of its layout.
+
+Comments on the ring report
+---------------------------
+
+Commit bc29992 corrects comments that described the slice's ring report
+as the newest dump written whole by every sub-band: one in
+rtl/top/xeng_dedisp.sv, one in the forced freeze RTL patch and one in its
+model patch, each with the same number of lines. Run ``comment-synth-1``
+synthesized the released, the mended and the patched top from that tree
+(4 threads) into an empty build folder. All three netlists have the
+SHA-256 of those that the layouts of 8196ccf were built from, so the
+layouts and the sign-off figures above stand for that commit.
 
 Not done in these runs
 ----------------------

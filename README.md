@@ -140,9 +140,10 @@ Open:
 
 - The top's static drop check of the sign-off command, which puts each
   slice's load on a single node at its centre. On the mended tops, fed at
-  the 16 um bump pads, it reads 3.50% / 4.02% (base, run mend-signoff-dev),
-  3.57% / 4.10% (ECO revision and forced freeze) and 3.64% / 4.17% (speed
-  grade, run mend-signoff-dev-2) on VDD / VSS at those nodes, against 2.0%;
+  the 16 um bump pads, it reads 3.50% / 4.02% (base, runs mend-signoff-dev
+  and mend-signoff-dev-2), 3.57% / 4.10% (ECO revision and forced freeze)
+  and 3.64% / 4.17% (speed grade, run mend-signoff-dev-2) on VDD / VSS at
+  those nodes, against 2.0%;
   on the 10 um mesh every other node read at most 1.5% (run `drop-feed-2`).
   It was run again with the command's version 1.6d in every configuration
   and reads the same way. It is listed as a fault of the command (`tool:`
