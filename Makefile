@@ -381,17 +381,19 @@ flat-timing-fail: $(flat_inputs) flow/checks/flat_timing.tcl
 # the top's configurations read. Each sign-off configuration then runs whole, one at a time, and the
 # project's own checks follow. The slice's runs go side by side with the top's layout stages, which read
 # only the slice's finished files (flow/signoff.sh). A failing step does not stop the steps after it, and
-# a layout stage that failed is not tried again by the later steps. A new layout target goes into
-# SIGNOFF_SLICE_LAYOUTS or SIGNOFF_TOP_LAYOUTS. Each level's configurations run base revision first, then
+# a layout stage that failed is not tried again by the later steps. Every file that a configuration names
+# in build/ is made by SIGNOFF_SLICE_LAYOUTS, or for the top's configurations by SIGNOFF_TOP_LAYOUTS or a
+# slice's sign-off run (make check-signoff-inputs): the mended top's synthesis, which the mended
+# configurations name, is made there with the layouts. Each level's configurations run base revision first, then
 # the ECO revision's (LEVEL-eco), then the speed grade's (LEVEL-eco690), and at the top the forced freeze
 # revision's last. One top run held up to 28.4 GB of the machine's 47 GB, 18 GB of it in the sign-off
 # command's own process whatever its job count (runs/freeze709.rst), so two top runs do not go side by
 # side. flow/signoff.sh records the memory in use over the whole run.
 SIGNOFF_SLICE_LAYOUTS ?= gds-slice views-slice eco-slice eco-revision-slice speed-revision-slice
-SIGNOFF_TOP_LAYOUTS ?= gds-top eco-top eco-revision-top speed-revision-top mend-revisions freeze-revision
+SIGNOFF_TOP_LAYOUTS ?= gds-top eco-top eco-revision-top speed-revision-top engine-synth mend-revisions freeze-revision
 SIGNOFF_OWN ?= xcheck scan-shift flat-timing flat-timing-eco flat-timing-eco690 checks checks-eco checks-cells-routed \
 	checks-slack checks-slack-eco checks-slack-eco690 checks-route checks-ir checks-ir-eco checks-freeze \
-	check-mend-except equiv-mend
+	check-mend-except equiv-mend check-signoff-inputs
 SIGNOFF_CONFIGS = $(LEVELS) $(addsuffix -eco,$(LEVELS)) $(addsuffix -$(SPEED_STAGE),$(LEVELS)) xeng_top-$(FREEZE_STAGE)
 signoff_configs = $(addprefix signoff-,$(1) $(1)-eco $(1)-$(SPEED_STAGE))
 signoff_kept = synth.v floorplan.odb grid.odb place.odb cts.odb groute.odb route.odb final.odb eco.odb final.gds \
@@ -399,7 +401,7 @@ signoff_kept = synth.v floorplan.odb grid.odb place.odb cts.odb groute.odb route
 	$(SPEED_STAGE).gds $(foreach stage,$(MEND_STAGES),$(stage).odb $(stage).gds) $(ECO_TOP_STAGE)_1.odb \
 	$(SPEED_TOP_STAGE)_1.odb $(FREEZE_STAGE)_1.odb \
 	$(FREEZE_STAGE).odb $(FREEZE_STAGE).gds
-signoff_keep = $(foreach level,$(LEVELS),$(foreach file,$(signoff_kept),-o build/$(level)/$(file)))
+signoff_keep = $(foreach level,$(LEVELS),$(foreach file,$(signoff_kept),-o build/$(level)/$(file))) -o $(ENGINE_SYNTH)
 
 .PHONY: signoff signoff-layouts signoff-layouts-slice signoff-layouts-top $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
@@ -411,11 +413,31 @@ signoff-layouts-top: $(SIGNOFF_TOP_LAYOUTS)
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run $(SIGNOFF_DIR)/$*.toml $(SIGNOFF_ARGS)
 
+SIGNOFF_SLICE_RUNS = $(call signoff_configs,xeng_slice)
+SIGNOFF_TOP_RUNS = $(call signoff_configs,xeng_top) signoff-xeng_top-$(FREEZE_STAGE)
+
 signoff:
 	@LANE_KEEP="$(signoff_keep)" LANE_SLICE_LAYOUTS=signoff-layouts-slice LANE_TOP_LAYOUTS=signoff-layouts-top \
-		LANE_SLICE_CONFIGS="$(call signoff_configs,xeng_slice)" \
-		LANE_TOP_CONFIGS="$(call signoff_configs,xeng_top) signoff-xeng_top-$(FREEZE_STAGE)" \
+		LANE_SLICE_CONFIGS="$(SIGNOFF_SLICE_RUNS)" LANE_TOP_CONFIGS="$(SIGNOFF_TOP_RUNS)" \
 		LANE_OWN_CHECKS="$(SIGNOFF_OWN)" MAKE="$(MAKE)" flow/signoff.sh
+
+# SIGNOFF INPUTS
+# Every file that a configuration reads is made by a step of make signoff before the run that reads it,
+# by make's own dependencies (make -qp, which runs nothing). The bad input is the top's layout lane without
+# the mended top's synthesis, which three of the top's configurations read.
+.PHONY: check-signoff-inputs check-fail-signoff-inputs
+signoff_steps = make:signoff-layouts-slice $(addprefix config:,$(SIGNOFF_SLICE_RUNS)) \
+	make:signoff-layouts-top $(addprefix config:,$(SIGNOFF_TOP_RUNS))
+# $(call signoff_inputs,MAKE_ARGUMENTS,NAME)
+signoff_inputs = mkdir -p $(CHECK_LOGS) && { $(MAKE) --no-print-directory -qp signoff-layouts $(1) \
+	> $(CHECK_LOGS)/$(2)_database.txt 2> $(CHECK_LOGS)/$(2)_database.err; [ $$? -le 1 ]; } && \
+	$(PYTHON) flow/checks/signoff_inputs.py --database $(CHECK_LOGS)/$(2)_database.txt $(signoff_steps)
+
+check-signoff-inputs:
+	@$(call signoff_inputs,,signoff_inputs)
+
+check-fail-signoff-inputs:
+	$(call expect_failure,$(call signoff_inputs,SIGNOFF_TOP_LAYOUTS="$(filter-out engine-synth,$(SIGNOFF_TOP_LAYOUTS))",fail_signoff_inputs),fail_signoff_inputs)
 
 # HAND-OFF
 include flow/handoff.mk

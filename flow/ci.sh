@@ -44,6 +44,10 @@ step freeze-sources make freeze-sources
 ) &
 function_job=$!
 
+# SIGN-OFF INPUTS
+# make signoff builds every file that a sign-off configuration reads before the run that reads it.
+step signoff-inputs make check-signoff-inputs
+
 # FLOW AT FULL SIZE
 step synthesis make THREADS="$threads" synth
 step layout-slice make THREADS="$threads" layout-slice final-slice gds-slice views-slice

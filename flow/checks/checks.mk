@@ -75,7 +75,7 @@ check-memory-supply-top: build/xeng_top/$(BASE_TOP_STAGE).def $(XENG_SLICE_LEF)
 FAILING_CHECKS = check-fail-cells check-fail-utilization check-fail-channels check-fail-floorplan \
 	check-fail-floorplan-top check-fail-scan check-fail-slack check-fail-route \
 	check-fail-gate-copies check-fail-ir check-fail-memory-vias check-fail-memory-supply check-fail-bump-sources \
-	check-fail-eco-rounds check-fail-frozen-except check-fail-mend-except
+	check-fail-eco-rounds check-fail-frozen-except check-fail-mend-except check-fail-signoff-inputs
 .PHONY: $(FAILING_CHECKS)
 checks-fail: $(FAILING_CHECKS)
 

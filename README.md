@@ -251,7 +251,7 @@ the tools, their versions and which one runs each step. Results go to
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks (below), ending with `N passed, N failed` |
-| `make signoff` | every level to GDS in all four revisions with the mend's rounds, the sign-off command on all seven configurations (the slice's beside the top's layout stages, the top's one at a time), then the project's own checks (`SIGNOFF_ARGS="--record -j 6"` passes options) |
+| `make signoff` | every level to GDS in all four revisions with the mend's rounds and the mended top's synthesis, the sign-off command on all seven configurations (the slice's beside the top's layout stages, the top's one at a time), then the project's own checks (`SIGNOFF_ARGS="--record -j 6"` passes options) |
 | `make synth` | synthesis of both levels |
 | `make final-slice gds-slice views-slice` | the slice from floorplan to routed database, GDS and timing views |
 | `make final-top gds-top` | the same for the top |
@@ -267,12 +267,14 @@ the tools, their versions and which one runs each step. Results go to
 | `make checks checks-slack checks-route checks-ir` | utilization, channels, floorplan and scan targets, supply vias beside memory pins, SLVT share, stage slack, routing and static drop of the base revision |
 | `make checks-eco checks-cells-routed checks-slack-eco checks-slack-eco690 checks-ir-eco` | each ECO revision's rounds against the share and the move limit, its routed SLVT share, last round's slack and static drop |
 | `make checks-fail` | each of those checks on its bad input in tests/cases |
+| `make check-signoff-inputs` | every file that a sign-off configuration names is made by a step of `make signoff` before the run that reads it, by make's own dependencies (`make check-fail-signoff-inputs` takes the mended top's synthesis out of the top's layout steps, and must fail) |
 | `make xcheck assertions scan-shift flat-timing flat-timing-eco flat-timing-eco690` | four-state reset check, trigger latency assertions, scan shift through every chain, flat timing across the levels in each revision |
 | `make pin-order` | the pin list of each level for the hand-off |
 | `make handoff` | each revision's views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, sign-off verdict) in `build/handoff/base/`, `eco709/`, `eco690/` and `freeze709/`, with a manifest; run after `make signoff` |
 
-`.ci/run` installs what it needs and runs `make ci`. The landing checks run
-the testbench, coverage and mutants at both levels beside the full-size
+`.ci/run` installs what it needs and runs `make ci`. The landing checks
+first check that `make signoff` makes every file that a sign-off
+configuration reads before the run that reads it. They run the testbench, coverage and mutants at both levels beside the full-size
 flow through routing and GDS, then the base revision's mend round and its
 proof against rtl/, early sign-off, equivalence of the routed netlists and
 the project's own checks on the base revision, each own check also on a
