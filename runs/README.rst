@@ -4,7 +4,7 @@ Runs
 One row per run that reached a stage worth keeping. Times are setup slack at
 SS with 5% OCV and the SDC's uncertainty, at 735 ps unless the column says
 709 ps, with the worst slack in brackets where WNS
-is 0. The speed grade's rows (``grade-*``, ``release-1.1 *-690``, ``mend-dev-2 mend690`` and ``mend-signoff-dev-2 s6`` and ``t6``) are at 690 ps throughout. The
+is 0. The speed grade's rows (``grade-*``, ``release-1.1 *-690``, ``mend-dev-2 mend690`` and ``mend-signoff-dev-2 s6`` and ``t6`` and ``clean-signoff-1 s6``) are at 690 ps throughout. The
 forced freeze rows (``freeze-*``) are the top alone. Placement figures
 use estimated wires, so hold is not timed before the clock tree. Routed
 figures are the flow's own, with parasitics extracted from the routed
@@ -106,6 +106,13 @@ mend-signoff-dev-2 s6  sign-off   +16.3      0        --         --       +5.9 F
 mend-signoff-dev-2 te  sign-off   --         --       +7.4       0        +6.7 FF   --        0    4,804
 mend-signoff-dev-2 t6  sign-off   +9.1       0        --         --       +6.8 FF   --        0    4,806
 mend-signoff-dev-2 tf  sign-off   --         --       +7.5       0        +6.6 FF   --        0    4,863
+signoff-inputs-1       check      --         --       --         --       --        --        --   --
+clean-signoff-1 sl     sign-off   +35.7      0        --         --       +6.1 FF   --        0    9,661
+clean-signoff-1 se     sign-off   --         --       +20.2      0        +6.1 FF   --        0    9,661
+clean-signoff-1 s6     sign-off   +16.3      0        --         --       +5.9 FF   --        0    9,670
+clean-signoff-1 tp     sign-off   +9.4       0        --         --       +10.6 FF  --        0    4,798
+clean-only-1           sign-off   --         --       --         --       --        --        --   --
+ci-trial-22            landing    --         --       --         --       --        --        --   --
 =====================  =========  =========  =======  =========  =======  ========  ========  ===  ========
 
 Records:
@@ -116,7 +123,7 @@ Records:
 - ``top-rtl-channels.rst``: the RTL change after run 11 and run 12
 - ``route.rst``: clock trees, routing and GDS of both levels
 - ``signoff-1.rst``: the first whole sign-off run of each level
-- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-21``
+- ``ci-trial.rst``: the landing checks from a clean clone, up to ``ci-trial-22``
 - ``signoff-3.rst``: both levels rebuilt and signed off whole in a clean clone
 - ``eco-revision.rst``: the ECO round at 709 ps and its trials
 - ``signoff-4.rst``: the ECO revision built and signed off whole in a clean clone
@@ -129,3 +136,4 @@ Records:
 - ``release-1.1.rst``: release 1.1, all three revisions built and signed off whole from a clean clone, with their hand-off and the comparison of the released revisions (run ``rel10-check``)
 - ``freeze709.rst``: the forced freeze revision's patch, its rounds ``freeze-dev-1`` to ``-8`` on the ECO revision's top, and their checks
 - ``engine-mend.rst``: the engine mend, the choice of a round on each routed top over a new run (``mend-newrun``), the mesh probe and its grid-stage trial (``mesh-probe``, ``mesh-grid8``), the rounds of ``mend-dev-1`` and ``mend-dev-2``, the forced freeze placement trials (``freeze-place-1`` to ``-3``) and ``mend-dev-3``, the base top's slack gap (``timing-gap``), the clean rebuild ``clean-rebuild-1``, the netlists after the comment corrections (``comment-synth-1``) and the sign-off runs ``mend-signoff-dev`` and ``mend-signoff-dev-2``
+- ``clean-signoff.rst``: the check that ``make signoff`` makes every file a configuration reads (``signoff-inputs-1``), ``make signoff`` from a clean clone through the base revision's top (``clean-signoff-1``), and the size, equivalence and gate-level checks on that build's ECO and speed grade tops (``clean-only-1``)

@@ -158,3 +158,10 @@ rtl/top/xeng_dedisp.sv and in the forced freeze patches, passed 30 of 30
 in 37 minutes (2,199 s) with the machine to itself. The top's flow to GDS
 took 555 s and its mend round 404 s. The commits after it change the
 README and the records.
+
+Run ``ci-trial-22`` at commit 691d464, with the new first step
+``signoff-inputs`` (``make check-signoff-inputs``) and its bad input in
+``make checks-fail``, passed 31 of 31 in 57 minutes (3,396 s), while the
+machine also ran the base revision's top sign-off of run
+``clean-signoff-1`` and, in its first minutes, the end of run
+``clean-only-1``. The commits after it change the README and the records.

@@ -57,7 +57,9 @@ layouts. The commits after 8196ccf change the documents, the records, the
 pending list, the code of the bump sources generator, whose output is
 byte for byte the same, and comments in the RTL and in the forced freeze
 patches, after which the three top netlists are byte for byte the same
-(run `comment-synth-1`).
+(run `comment-synth-1`), and the steps of `make signoff`, which now make
+the mended top's synthesis among the top's layout steps, with a check of
+the configurations' inputs (run `clean-signoff-1`).
 
 The engine mend drops a power stream's head of the current dump from a
 slice that is done with that dump (Aladfar-XENG specification, Dedispersion
@@ -84,7 +86,13 @@ that falls on a macro to the side facing its cone's registers
 (+7.1 ps in the flow, run mend-dev-3; +7.5 ps at sign-off, run
 mend-signoff-dev-2), and the repair round touches nothing.
 Release 1.2, a clean-clone `make signoff` and `make handoff` of all four
-revisions, has not been run.
+revisions, has not been run. Run `clean-signoff-1` ran `make signoff` from
+a clean clone of commit 691d464 through the base revision's top, and was
+then stopped ([runs/clean-signoff.rst](runs/clean-signoff.rst)): its
+layouts have release 1.1's DEFs, the three slices are SIGNOFF PASS and the
+base top is SIGNOFF OPEN on `ir` alone, with the figures of run
+`mend-signoff-dev-2`. Run `clean-only-1` passed the size, equivalence and
+gate-level simulation checks on that build's ECO and speed grade tops.
 
 ## Status
 
@@ -135,6 +143,13 @@ Closed:
   +7.5 ps / +6.0 ps, drop 0.98% / 1.40%) in mend-dev-3.
 - A clean rebuild of commit 8196ccf (run clean-rebuild-1) reproduced every
   stage of both levels in all four revisions.
+- `make signoff` makes every file that a configuration reads before the
+  run that reads it, the mended top's synthesis among the top's layout
+  steps (`make check-signoff-inputs`, a landing check, run
+  signoff-inputs-1). From a clean clone it built every revision and
+  signed off the slices, and the base top's run read SIGNOFF OPEN on
+  `ir` alone (run clean-signoff-1); the ECO and speed grade tops of that build passed
+  size, equiv and gatesim (run clean-only-1).
 
 Open:
 
@@ -162,8 +177,10 @@ Open:
   rounds, the ECO revisions' mend rounds and the forced freeze rounds are
   built by `make signoff` alone.
 - Release 1.2 has not been built (a clean-clone `make signoff` and `make
-  handoff` of all four revisions). One top sign-off run held up to 28.4 GB
-  of the machine's 47 GB, so the top's runs go one at a time.
+  handoff` of all four revisions). Run clean-signoff-1 was stopped after
+  the base revision's top, so the ECO, speed grade and forced freeze tops
+  and the own checks did not run whole in it. One top sign-off run held up
+  to 28.4 GB of the machine's 47 GB, so the top's runs go one at a time.
 - The forced freeze record's capture cycle (W+9) is not seen at the ports:
   a record taken at W+7 or W+8 reads the same there, and only the RTL's
   assertion `reports_steady` catches it (doc/testplan.rst, Not covered).
@@ -288,8 +305,10 @@ of 30 from a clean clone at commit 8ba934e in 30 minutes (run
 `ci-trial-17`), 30 of 30 at commit 5780f5c in 29 minutes (run
 `ci-trial-18`), 30 of 30 at commit 7de4805 in 40 minutes beside a
 sign-off run (run `ci-trial-19`), and 30 of 30 at commit 723bf0f in 37
-minutes (run `ci-trial-21`); the commits after it change the README and
-the records only.
+minutes (run `ci-trial-21`), and 31 of 31 at commit 691d464, with the
+check of the sign-off inputs, in 57 minutes beside a sign-off run (run
+`ci-trial-22`); the commits after it change the README and the records
+only.
 
 ## Documents
 
