@@ -430,7 +430,8 @@ signoff_steps = make:signoff-layouts-slice $(addprefix config:,$(SIGNOFF_SLICE_R
 	make:signoff-layouts-top $(addprefix config:,$(SIGNOFF_TOP_RUNS))
 # $(call signoff_inputs,MAKE_ARGUMENTS,NAME)
 signoff_inputs = mkdir -p $(CHECK_LOGS) && { $(MAKE) --no-print-directory -qp signoff-layouts $(1) \
-	> $(CHECK_LOGS)/$(2)_database.txt 2> $(CHECK_LOGS)/$(2)_database.err; [ $$? -le 1 ]; } && \
+	> $(CHECK_LOGS)/$(2)_database.txt 2> $(CHECK_LOGS)/$(2)_database.err; [ $$? -le 1 ] \
+	|| { echo "FAIL make -qp could not read the makefiles:"; cat $(CHECK_LOGS)/$(2)_database.err; false; }; } && \
 	$(PYTHON) flow/checks/signoff_inputs.py --database $(CHECK_LOGS)/$(2)_database.txt $(signoff_steps)
 
 check-signoff-inputs:
