@@ -164,4 +164,7 @@ Run ``ci-trial-22`` at commit 691d464, with the new first step
 ``make checks-fail``, passed 31 of 31 in 57 minutes (3,396 s), while the
 machine also ran the base revision's top sign-off of run
 ``clean-signoff-1`` and, in its first minutes, the end of run
-``clean-only-1``. The commits after it change the README and the records.
+``clean-only-1``. The commits after it change the README, the records and
+the message that ``check-signoff-inputs`` prints when make cannot read the
+makefiles; ``make check-signoff-inputs`` and ``make
+check-fail-signoff-inputs`` were run again after that change and passed.

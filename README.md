@@ -307,8 +307,8 @@ of 30 from a clean clone at commit 8ba934e in 30 minutes (run
 sign-off run (run `ci-trial-19`), and 30 of 30 at commit 723bf0f in 37
 minutes (run `ci-trial-21`), and 31 of 31 at commit 691d464, with the
 check of the sign-off inputs, in 57 minutes beside a sign-off run (run
-`ci-trial-22`); the commits after it change the README and the records
-only.
+`ci-trial-22`); the commits after it change the README, the records and
+the message that check prints when make cannot read the makefiles.
 
 ## Documents
 
